@@ -1,4 +1,5 @@
-# Clock pin slew ECO of mpie, sourced by flow/eco.tcl in its clock session
+# Clock leaf-net mend of mpie, sourced by flow/cts.tcl after the tree is
+# built and by flow/eco.tcl in its clock session
 #
 # The specification limits the slew at every clock pin to 60 ps at the
 # typical corner. On route-4 the pins over it hung on two kinds of leaf net:
@@ -9,21 +10,135 @@
 # by place, the net's own buffer moves to the centroid of the group nearest
 # it, and each other group gets a copy of that buffer, fed from the same
 # input net and placed at the group's centroid. A buffer that is not a
-# plain buffer (a clock gate) is reported and left alone.
+# plain buffer (a clock gate) is reported and left alone. A net that also
+# feeds buffers of the tree below keeps its buffer where it is, so that the
+# subtrees' arrivals stay, and only its far register groups get copies.
+
+proc is_clock_register {inst} {
+  return [regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]
+}
 
 # Register clock pins whose slew is over the target, by net.
 proc slow_clock_nets {target} {
-  set nets [dict create]
+  set worst [dict create]
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew > $target} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       if {$net ne "NULL"} {
-        dict set nets $net [expr {max($slew, [dict exists $nets $net] ? [dict get $nets $net] : 0)}]
+        dict set worst $net [expr {max($slew, [dict exists $worst $net] ? [dict get $worst $net] : 0)}]
       }
     }
   }
+  set nets [dict create]
+  dict for {net slew} $worst {
+    dict set nets $net [format "%.1f ps" $slew]
+  }
   return $nets
+}
+
+# Leaf nets that the tree left wide or far: every sink a register, and the
+# sinks spread over more than `span` um or the group nearest the buffer more
+# than `far` um from it (Manhattan), by net, with the reason.
+proc wide_leaf_nets {span far} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chosen [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks $iterm
+    }
+    if {!$leaf || [llength $sinks] == 0} {
+      continue
+    }
+    set groups [sink_groups $sinks $span]
+    lassign [inst_centre $buffer] bx by
+    set nearest {}
+    foreach group $groups {
+      lassign [group_centroid $group] cx cy
+      set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {[llength $groups] > 1 || $nearest > $far * $dbu} {
+      dict set chosen $net [format "%d groups, nearest %.1f um away" [llength $groups] [expr {double($nearest) / $dbu}]]
+    }
+  }
+  return $chosen
+}
+
+# Nets that feed both buffers of the tree and registers, with a group of
+# registers (`span` um across) more than `far` um from the buffer, by net,
+# with the reason.
+proc far_mixed_nets {span far} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chosen [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_clock_register [$iterm getInst]]} {
+        lappend registers $iterm
+      } else {
+        incr others
+      }
+    }
+    if {$others == 0 || [llength $registers] == 0} {
+      continue
+    }
+    lassign [inst_centre $buffer] bx by
+    set farthest 0
+    foreach group [sink_groups $registers $span] {
+      lassign [group_centroid $group] cx cy
+      set farthest [expr {max($farthest, abs($cx - $bx) + abs($cy - $by))}]
+    }
+    if {$farthest > $far * $dbu} {
+      dict set chosen $net [format "%d registers and %d other loads, a group %.1f um away" \
+        [llength $registers] $others [expr {double($farthest) / $dbu}]]
+    }
+  }
+  return $chosen
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Groups of sink pins, each within `span` um in x and in y, by greedy
@@ -101,32 +216,34 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Mends every net whose register clock pins are slower than target ps.
+# Mends the nets of `nets` (a dict of net and reason). With keep 0 the
+# net's buffer moves to its nearest group of sinks and every other group
+# gets a copy; with keep 1 the buffer stays, the other loads stay on it, and
+# each group of its registers more than `far` um from it gets a copy.
 # Returns the number of nets mended.
-proc mend_clock_nets {target span} {
+proc mend_clock_nets {nets span {keep 0} {far 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set nets [slow_clock_nets $target]
   set mended 0
   set copies 0
-  dict for {net slew} $nets {
+  dict for {net reason} $nets {
     set driver {}
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
+      } elseif {[$iterm isInputSignal] && (!$keep || [is_clock_register [$iterm getInst]])} {
         lappend sinks $iterm
       }
     }
     if {$driver eq {}} {
-      utl::warn FLW 11 "Clock ECO: [$net getName] has no driving cell, left alone"
+      utl::warn FLW 11 "Clock mend: [$net getName] has no driving cell, left alone"
       continue
     }
     set buffer [$driver getInst]
     set master [$buffer getMaster]
     if {![string match BUF* [$master getName]]} {
-      utl::warn FLW 12 "Clock ECO: [$net getName] ([format %.1f $slew] ps) is driven by [$buffer getName] ([$master getName]), not a buffer, left alone"
+      utl::warn FLW 12 "Clock mend: [$net getName] ($reason) is driven by [$buffer getName] ([$master getName]), not a buffer, left alone"
       continue
     }
     set input {}
@@ -136,13 +253,12 @@ proc mend_clock_nets {target span} {
       }
     }
     set groups [sink_groups $sinks $span]
-    # the group nearest the buffer keeps it
-    lassign [[$buffer getBBox] xMin] bx
-    set box [$buffer getBBox]
-    set bx [expr {([$box xMin] + [$box xMax]) / 2}]
-    set by [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [inst_centre $buffer] bx by
+    # the group nearest the buffer keeps it (keep 0), or every group within
+    # far of it (keep 1)
     set nearest 0
     set nearest_distance {}
+    set stays {}
     for {set i 0} {$i < [llength $groups]} {incr i} {
       lassign [group_centroid [lindex $groups $i]] cx cy
       set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
@@ -150,16 +266,26 @@ proc mend_clock_nets {target span} {
         set nearest $i
         set nearest_distance $distance
       }
+      if {$keep && $distance <= $far * $dbu} {
+        lappend stays $i
+      }
     }
-    set line [format "Clock ECO: %s (%.1f ps, %d sinks) from %s at (%.1f %.1f): %d groups" \
-      [$net getName] $slew [llength $sinks] [$buffer getName] [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}] [llength $groups]]
+    if {!$keep} {
+      set stays [list $nearest]
+    }
+    set line [format "Clock mend: %s (%s, %d sinks) from %s at (%.1f %.1f): %d groups" \
+      [$net getName] $reason [llength $sinks] [$buffer getName] [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}] [llength $groups]]
     for {set i 0} {$i < [llength $groups]} {incr i} {
       set group [lindex $groups $i]
       lassign [group_centroid $group] cx cy
-      if {$i == $nearest} {
-        place_at $buffer $cx $cy
-        append line [format "; %d sinks keep the buffer, now at (%.1f %.1f)" [llength [lindex $group 0]] \
-          [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+      if {$i in $stays} {
+        if {$keep} {
+          append line [format "; %d sinks stay" [llength [lindex $group 0]]]
+        } else {
+          place_at $buffer $cx $cy
+          append line [format "; %d sinks keep the buffer, now at (%.1f %.1f)" [llength [lindex $group 0]] \
+            [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+        }
         continue
       }
       incr copies
@@ -188,6 +314,6 @@ proc mend_clock_nets {target span} {
     utl::report $line
     incr mended
   }
-  utl::report "Clock ECO: $mended nets mended, $copies buffer copies"
+  utl::report "Clock mend: $mended nets mended, $copies buffer copies"
   return $mended
 }

@@ -65,6 +65,29 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf nets by place
+# The builder puts leaf buffers at branch points over the SRAMs, and the
+# legalizer moves them to the SRAMs' west side, up to 45 um from their
+# sinks (route-6: 58 clock pins over 60 ps at TT at global route, cts-3).
+# A leaf net whose sinks spread over more than the cluster diameter, or
+# whose buffer is more than 10 um from its nearest group of sinks, is mended
+# as by the ECO clock session: its sinks are grouped within 20 um, the
+# buffer moves to the nearest group and each other group gets a copy fed
+# from the same net, so every register keeps its number of buffers from the
+# root. A net that also feeds buffers of the tree keeps its buffer, so that
+# the subtrees below it keep their arrivals, and only a group of its
+# registers more than 30 um away (one and a half cluster diameters) gets a
+# copy: mending those nets like leaf nets moved the result FIFO's port
+# registers 41.5 ps from the registers' mean (cts-3, trial C).
+source $flow_dir/clock_eco.tcl
+set wide_nets [wide_leaf_nets 20 10]
+set mixed_nets [far_mixed_nets 20 30]
+utl::report "CTS: [dict size $wide_nets] leaf nets and [dict size $mixed_nets] mixed nets to mend"
+mend_clock_nets $wide_nets 20
+mend_clock_nets $mixed_nets 20 1 30
+legalize
+estimate_parasitics -placement
+
 # gated branches
 source $flow_dir/clock_balance.tcl
 legalize

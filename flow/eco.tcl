@@ -86,7 +86,7 @@ if {$step eq "hold"} {
   repair_timing -hold -hold_margin $margin -verbose
 } elseif {$step eq "clock"} {
   # groups of sinks up to 20 um across, the tree's cluster diameter
-  mend_clock_nets $clock_target 20
+  mend_clock_nets [slow_clock_nets $clock_target] 20
 } else {
   repair_design
   repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose

@@ -31,7 +31,7 @@ CTS_MARGINS := HOLD_MARGIN=9
 repair = $(call timed,STEP=$(1) CORNER=$(2) WIRES=$(3) FROM=$(4) TO=$(5) $(6) RUN_DIR=$(PNR_DIR) $(OPENROAD) \
   flow/repair.tcl,$(PNR_LOGS)/$(5)_$(1)_$(2).log)
 SHIFT := MODE=shift SDC=constraints/mpie_shift.sdc
-CTS_INPUTS := flow/cts.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/legalize.tcl flow/repair.tcl flow/corner.tcl \
+CTS_INPUTS := flow/cts.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/legalize.tcl flow/repair.tcl flow/corner.tcl \
   flow/setup.tcl constraints/mpie_func.sdc constraints/mpie_shift.sdc
 CTS_KEY := $(call content_key,$(CTS_INPUTS),$(PLACE_KEY) $(CTS_MARGINS))
 CTS_STAMP := $(PNR_DIR)/.stamp-cts-$(CTS_KEY)
