@@ -111,10 +111,12 @@ foreach inst $locked {
 global_connect
 
 # nets to route again
-# Nets of new or moved cells and nets whose pins changed lose their wires,
-# and so do the nets of every cell within 1 um of a new or moved one, whose
-# pin access the new cell can block (DRT-1231 otherwise, on a net that no
-# repair touched).
+# Nets of new or moved cells and nets whose pins changed lose their wires.
+# The nets of their neighbours keep theirs: taken up as well (every cell
+# within 1 um), they came back with markers between two pins of one
+# untouched cell that no later route cleared (eco-5). A neighbour's pin that
+# a new cell leaves without an access point stops the router (DRT-1231), and
+# its net is then routed again.
 set moved {}
 foreach inst [$block getInsts] {
   set inst_name [$inst getName]
@@ -123,36 +125,11 @@ foreach inst [$block getInsts] {
   }
 }
 set changed {}
-set reach [$block getDbUnitsPerMicron]
-set bucket [expr {5 * $reach}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend buckets [expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}] $inst
-}
 foreach inst $moved {
-  set box [$inst getBBox]
-  set lx [expr {[$box xMin] - $reach}]
-  set ly [expr {[$box yMin] - $reach}]
-  set ux [expr {[$box xMax] + $reach}]
-  set uy [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$lx / $bucket - 1}]} {$bx <= $ux / $bucket} {incr bx} {
-    for {set by [expr {$ly / $bucket - 1}]} {$by <= $uy / $bucket} {incr by} {
-      if {![dict exists $buckets $bx,$by]} {
-        continue
-      }
-      foreach other [dict get $buckets $bx,$by] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $lx || [$other_box xMin] > $ux || [$other_box yMax] < $ly || [$other_box yMin] > $uy} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend changed $net
-          }
-        }
-      }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend changed $net
     }
   }
 }
@@ -177,43 +154,80 @@ global_route -end_incremental -congestion_report_file $report_dir/${name}_conges
 # new ones for nets in congested regions too. With those the detailed router
 # takes the whole design for unrouted and met a million markers in its first
 # pass on route-3's database; with guides for the changed nets alone it
-# routes those and leaves every other wire as it is. The other guides are
-# kept aside for a net that the router still finds without pin access.
-set to_route [dict create]
-foreach net $changed {
-  dict set to_route $net 1
-}
-set kept_guides [dict create]
-foreach net [$block getNets] {
-  if {![dict exists $to_route $net]} {
-    dict set kept_guides $net [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox]}]
-    $net clearGuides
+# routes those and leaves every other wire as it is. The guides taken away
+# are kept aside, for a net that has to be routed again and for the next
+# session.
+set saved_guides [dict create]
+set with_guides [dict create]
+proc hold_wires {net} {
+  if {![dict exists $::saved_guides $net]} {
+    dict set ::saved_guides $net [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox]}]
   }
+  $net clearGuides
+  dict unset ::with_guides $net
 }
-
-# detailed route
-# A pin that the router finds without an access point (DRT-1231) has its
-# net's wire taken up and its guides back, and the route is run again. So
-# does every net in a marker that the route leaves, because a marker between
-# a new route and a kept wire stays until the kept net may move too.
-proc route_again {net} {
-  if {[dict exists $::to_route $net]} {
-    return 0
-  }
-  dict set ::to_route $net 1
+proc free_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  foreach guide [dict get $::kept_guides $net] {
-    odb::dbGuide_create $net {*}$guide 0
+  if {[llength [$net getGuides]] == 0 && [dict exists $::saved_guides $net]} {
+    foreach guide [dict get $::saved_guides $net] {
+      odb::dbGuide_create $net {*}$guide 0
+    }
   }
-  return 1
+  dict set ::with_guides $net 1
 }
-set drc_report $report_dir/${name}_drc.rpt
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
+foreach net $changed {
+  dict set with_guides $net 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $with_guides $net]} {
+    hold_wires $net
+  }
+}
+
+# detailed route
+# The router's own passes are bounded: after eight the count no longer fell
+# (eco-4: 7,755, 452, 237, 47, 14, 13, 13, 7 and 7 markers), and later
+# passes on the same tiles made it worse (route-6: 14 at the 10th, 140 at
+# the 35th). Every net named in a marker that a route leaves is then routed
+# again, with the guides that it had, while every other net keeps the wires
+# just made and loses its guides, so that a retry routes a handful of nets
+# and not the whole set again. A marker between a new route and a kept wire
+# clears once the kept net may move too. A pin that the router finds
+# without an access point (DRT-1231) has its net's wire taken up and its
+# guides back, and the route is run again. Each route's marker report is
+# kept.
+set route_passes 8
+proc marker_nets {report} {
+  set markers 0
+  set nets [dict create]
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {violation type} $line]} {
+        incr markers
+      }
+      foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$::block findNet $net_name]
+        if {$net eq "NULL"} {
+          set net [$::block findNet [string map {\\ {}} $net_name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $net 1
+        }
+      }
+    }
+    close $channel
+  }
+  return [list $markers [dict keys $nets]]
+}
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
+  set drc_report $report_dir/${name}_drc_$attempt.rpt
   file delete $drc_report
-  if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  utl::report "ECO $name: route $attempt of [dict size $with_guides] nets"
+  if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_passes} message]} {
     set pin_name ""
     if {[info exists ::env(LOG)] && [file exists $::env(LOG)]} {
       set channel [open $::env(LOG)]
@@ -226,40 +240,29 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     }
     set net [[sta::sta_to_db_pin $pins] getNet]
     utl::report "ECO $name: $pin_name has no access point, net [$net getName] is routed again"
-    route_again $net
+    free_net $net
     continue
   }
-  set markers 0
-  set added 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    foreach line [split [read $channel] "\n"] {
-      if {[regexp {violation type} $line]} {
-        incr markers
-      }
-      foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} {
-          set net [$block findNet [string map {\\ {}} $net_name]]
-        }
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          incr added [route_again $net]
-        }
-      }
-    }
-    close $channel
-  }
-  utl::report "ECO $name: route $attempt left $markers markers, $added more nets routed again"
+  lassign [marker_nets $drc_report] markers nets
+  utl::report "ECO $name: route $attempt left $markers markers on [llength $nets] nets (see $drc_report)"
   if {$markers == 0} {
     break
   }
-  if {$added == 0 || $attempt == 4} {
+  if {[llength $nets] == 0 || $attempt == 6} {
     # An edit that cannot be routed clean is dropped, and the database goes
     # on as it came, so that the miss stays in view for sign-off.
     utl::warn FLW 1 "ECO $name: $markers markers remain after the detailed route, the edits are dropped (see $drc_report)"
     file copy -force $run_dir/$::env(FROM).odb $run_dir/$::env(TO).odb
     file copy -force $run_dir/$::env(FROM).spef $run_dir/$::env(TO).spef
     exit
+  }
+  foreach net [dict keys $with_guides] {
+    if {$net ni $nets} {
+      hold_wires $net
+    }
+  }
+  foreach net $nets {
+    free_net $net
   }
 }
 if {![design_is_routed]} {
@@ -272,12 +275,12 @@ if {![design_is_routed]} {
   error "eco: [llength $unrouted] nets are not routed: [join [lrange $unrouted 0 19] {, }]"
 }
 
-# The other nets get their guides back, so that a later session can route
-# any of them again. route-4's hold session read the database of the setup
-# session without them, and 6,334 of the nets whose wires it took up stayed
+# Every net gets its guides back, so that a later session can route any of
+# them again. route-4's hold session read the database of the setup session
+# without them, and 6,334 of the nets whose wires it took up stayed
 # unrouted.
-dict for {net guides} $kept_guides {
-  if {![dict exists $to_route $net]} {
+dict for {net guides} $saved_guides {
+  if {[llength [$net getGuides]] == 0} {
     foreach guide $guides {
       odb::dbGuide_create $net {*}$guide 0
     }

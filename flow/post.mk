@@ -102,11 +102,13 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 # (STEP=clock, flow/clock_eco.tcl), which mended every clock pin over 60 ps
 # at TT on route-4 but moved 1,694 register arrivals by more than 2 ps, up
 # to 24 ps later on capture and register-file flops (runs/eco-3.rst), so
-# the stage leaves it out. The hold and setup margins are what route-3 lost
-# from the flow's extracted report to sign-off:
-# 8.3 ps of hold at ff (3.9 ps against -4.4 ps) and none of setup. The last
-# session edits only the grid's vias (flow/stack_cuts.tcl), after every
-# route.
+# the stage leaves it out. The hold margin covers what the session's own
+# extraction misses against sign-off: on route-4's routes it read -11.4 ps
+# at the worst hold pin where signoff-4 read -11.3 ps, and setup read
+# +0.9 ps where sign-off read +4.3 ps. The 9 ps that route-3 lost with the
+# earlier extraction put 270 buffers on 6,884 nets, whose route did not
+# converge (route-6). The last session edits only the grid's vias
+# (flow/stack_cuts.tcl), after every route.
 eco = if [ ! -f $(PNR_DIR)/$(4).spef ]; then \
     $(call timed,FROM=$(4) RUN_DIR=$(PNR_DIR) $(OPENROAD) flow/extract.tcl,$(PNR_LOGS)/$(4)_extract.log); \
   fi; \
@@ -114,7 +116,7 @@ eco = if [ ! -f $(PNR_DIR)/$(4).spef ]; then \
   LOG=$(PNR_LOGS)/$(5)_$(1)_$(2).log $(OPENROAD_ECO) flow/eco.tcl,$(PNR_LOGS)/$(5)_$(1)_$(2).log)
 ECO_INPUTS := flow/eco.tcl flow/clock_eco.tcl flow/stack_cuts.tcl scripts/cell_cuts.py flow/extract.tcl flow/legalize.tcl flow/corner.tcl \
   constraints/mpie_func.sdc constraints/mpie_shift.sdc
-ECO_HOLD_MARGIN := 9
+ECO_HOLD_MARGIN := 3
 ECO_SETUP_MARGIN := 0
 ECO_KEY := $(call content_key,$(ECO_INPUTS),$(ROUTE_KEY) $(STACK_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 ECO_STAMP := $(PNR_DIR)/.stamp-eco-$(ECO_KEY)
