@@ -94,7 +94,19 @@ if {$step eq "hold"} {
 
 # placement of what changed
 # Cells that the repair left alone are locked around the legalizer, so that
-# only new and resized cells move.
+# only new and resized cells move. New cells keep a site free on each side:
+# abutting, a hold buffer's pin and its neighbour's pin met in M2 shorts
+# that no retry of the two nets cleared (eco-5).
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+set padded [get_cells -quiet $new_cells]
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   set inst_name [$inst getName]
@@ -105,6 +117,9 @@ foreach inst [$block getInsts] {
   }
 }
 legalize
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -195,7 +210,9 @@ foreach net [$block getNets] {
 # again, with the guides that it had, while every other net keeps the wires
 # just made and loses its guides, so that a retry routes a handful of nets
 # and not the whole set again. A marker between a new route and a kept wire
-# clears once the kept net may move too. A pin that the router finds
+# clears once the kept net may move too. A retry that leaves the markers on
+# the same nets ends the session, since the next one did the same (eco-5).
+# A pin that the router finds
 # without an access point (DRT-1231) has its net's wire taken up and its
 # guides back, and the route is run again. Each route's marker report is
 # kept.
@@ -248,7 +265,10 @@ for {set attempt 1} {$attempt <= 6} {incr attempt} {
   if {$markers == 0} {
     break
   }
-  if {[llength $nets] == 0 || $attempt == 6} {
+  set marker_names [lsort [lmap net $nets {$net getName}]]
+  set repeated [expr {[info exists last_names] && $marker_names eq $last_names}]
+  set last_names $marker_names
+  if {[llength $nets] == 0 || $repeated || $attempt == 6} {
     # An edit that cannot be routed clean is dropped, and the database goes
     # on as it came, so that the miss stays in view for sign-off.
     utl::warn FLW 1 "ECO $name: $markers markers remain after the detailed route, the edits are dropped (see $drc_report)"
