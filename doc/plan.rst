@@ -509,20 +509,20 @@ From                     Check                       99th pct.    Margin
 tree, placement wires    hold at ff                  8.5 ps       9 ps
 global routes            hold at ff                  9.6 ps       10 ps
 global routes            setup at ss                 10.2 ps      10 ps
-flow's extraction        hold at ff, against         8.3 ps       9 ps
-                         sign-off (route-3's worst)
+flow's extraction        hold at ff, against         0.1 ps       3 ps
+                         sign-off (route-4's worst)
 flow's extraction        setup at ss, against        none         0 ps
                          sign-off
 =======================  ==========================  ===========  ========
 
-The last two rows set the ECO stage's margins. On route-3 the flow's own
-extraction read 3.9 ps of hold at ff where sign-off read -4.4 ps, and 2.9 ps
-of setup where sign-off read +10.4 ps. On route-4's routes the ECO session's
-extraction read -11.4 ps of hold at ff where sign-off read -11.3 ps at the
-same pin, and +0.9 ps of setup where sign-off read +4.3 ps. With the 9 ps
-margin the hold session takes about 270 buffers and reroutes 6,884 nets,
-and its route has not converged (runs route-6 and eco-4); the margin is to
-be set again from the route-4 figures.
+The last two rows set the ECO stage's margins, from the worst pin of
+route-4, where the ECO session's own extraction read -11.4 ps of hold at ff
+and signoff-4 read -11.3 ps, and +0.9 ps of setup where signoff-4 read
++4.3 ps. The hold margin keeps 3 ps for that pin's 0.1 ps and for pins
+that route-4 did not measure. It was 9 ps, from route-3, whose extraction
+then read 3.9 ps of hold at ff where sign-off read -4.4 ps; with it the hold
+session took about 270 buffers and rerouted 6,884 nets, and its route did
+not converge (run route-6).
 
 
 ECO stage
@@ -535,13 +535,18 @@ since extraction in the same session dropped the detailed router's patches
 and the router then met 2.6 million markers (``eco-trial-2``). A session
 that finds nothing to mend passes the database on as it came. One that
 edits starts the global router in incremental mode, makes its edits, locks
-every cell it left alone around the legalizer, takes up the wires of the
-changed nets and of every net on a cell within 1 um of a new or moved one,
-and routes those nets alone: the other nets lose their guides for that
-route and get them back before the database is written. A pin without an
-access point (DRT-1231) or a marker that the route leaves puts that net on
-the list, for up to four routes; an edit that still leaves a marker is
-dropped, so that the miss stays in view for sign-off.
+every cell it left alone around the legalizer, which keeps a site free on
+each side of every new cell, takes up the wires of the nets of new or moved
+cells and of the nets whose pins changed, and routes those nets alone: the
+other nets lose their guides for that route and get them back before the
+database is written. The router stops after eight passes. A marker that it
+leaves has the nets that it names routed again alone, with every other wire
+kept, and a pin without an access point (DRT-1231) has its net routed
+again. A session takes up to six routes, and one whose retry leaves its
+markers on the same nets, or that runs out of routes, drops its edits, so
+that the miss stays in view for sign-off. The taken-up nets were once
+widened to every cell within 1 um of a new one, but those neighbours came
+back with markers that no retry cleared (run eco-5).
 
 The sessions, in order:
 
@@ -549,9 +554,9 @@ The sessions, in order:
 Session         Corner       What it mends
 ==============  ===========  ==================================================
 setup           ss           slew and load limits (repair_design), then setup
-hold            ff           hold in the func mode, 9 ps margin
-hold, shift     ff           hold in the shift mode, 9 ps margin
-hold            ss           hold at ss, 9 ps margin
+hold            ff           hold in the func mode, 3 ps margin
+hold, shift     ff           hold in the shift mode, 3 ps margin
+hold            ss           hold at ss, 3 ps margin
 stack cuts      none         the end cuts of the rail stacks' V1 rows that stand
                              within the deck's 30 nm corner rule (V1.S.3) of
                              another V1 (``flow/stack_cuts.tcl``)
@@ -580,15 +585,19 @@ out: on route-4's routed database it mended every slow pin, but moved 1,694
 register arrivals by more than 2 ps, some 24 ps later, while port skew had
 1.5 ps to spare (run eco-3).
 
-The same mend belongs in the tree stage, before the gated branches are
-balanced. The tree builder puts each buffer at a branch point of its tree,
-and where that point falls on an SRAM the legalizer moves the buffer to the
-SRAMs' west side: the solver's registers in the channel between the lag
-SRAMs are clocked from buffers 45 um away. Given to every leaf net whose
-sinks spread over 20 um or whose buffer stands over 10 um from them, the
-mend left 1 pin over 60 ps at TT at the global route, against 58, with the
-same slack and port skew (run cts-3). It is not yet in the flow, because it
-has not been routed in detail or signed off.
+The tree stage gives the same mend to leaf nets, before the gated branches
+are balanced. The tree builder puts each buffer at a branch point of its
+tree, and where that point falls on an SRAM the legalizer moves the buffer
+to the SRAMs' west side: the solver's registers in the channel between the
+lag SRAMs were clocked from buffers 45 um away. Every leaf net whose sinks
+spread over 20 um or whose buffer stands over 10 um from them is mended (85
+nets, 53 copies in route-7). A net that also feeds buffers of the tree keeps
+its buffer in place, so that the subtrees below keep their arrivals, and
+only a group of its registers more than 30 um away gets a copy (1 net).
+Mending such nets like leaf nets moved the result FIFO's port registers to
+41.5 ps from the mean (run cts-3). In route-7 no clock pin was over 60 ps at
+TT at the global route (the slowest 42.0 ps, against 58 pins over in
+route-6), and the port registers stood within 14.1 ps of the mean at ss.
 
 Record time
 ~~~~~~~~~~~

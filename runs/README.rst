@@ -32,6 +32,9 @@ route-5       56449da         ECO, stopped    +0.9      0.0        -11.4   0    
 cts-3         56449da         global route    +10.6     0.0        +3.3    0            n/a    n/a        ``cts-3.rst``
 route-6       56449da         ECO, stopped    +0.9      0.0        -11.4   0            134    8,501      ``route-6.rst``
 eco-4         56449da         ECO hold trial  n/a       n/a        -11.4   n/a          7      n/a        ``eco-4.rst``
+eco-5         56449da         ECO hold trial  n/a       n/a        -11.4   n/a          2      n/a        ``eco-5.rst``
+route-7       56449da         sign-off        -4.0      -5.5       -11.8   0            0      8,375      ``route-7.rst``
+signoff-7     56449da         sign-off        -4.0      -5.5       -11.8   n/a          0      8,375      ``signoff-7.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  =====  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -78,5 +81,12 @@ stopped, and its area that after the global-route repairs. eco-4 tried the
 hold session on route-6 with a 3 ps margin; its hold figure is the
 session's input, its DRC figure the router's markers after its first route.
 
-The layout picture ``mpie_final.png`` is route-4's routed database, and
-``route-6_congestion.png`` the congestion map of route-6's last global route.
+eco-5 tried the hold session's routes on route-6's database; its hold
+figure is the session's input, its DRC figure the markers that its last
+route left. route-7 is the tree with mended leaf nets, routed and finished
+by hand without the ECO stage's timing sessions; its figures are those of
+its whole sign-off run signoff-7, and its flow commit is deb2cd7.
+
+The layout picture ``mpie_final.png`` is route-7's final database
+(signoff-7), and ``route-7_congestion.png`` the congestion map of route-7's
+last global route.

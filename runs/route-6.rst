@@ -59,12 +59,12 @@ blockages and supply straps take counted as used::
     M6  horizontal gcells 109366  usage  43.4%  at or over 80%  1085, 90%   487, 100%   487  worst 100.0%
     M7  vertical   gcells 109366  usage  45.8%  at or over 80%  1334, 90%   452, 100%   452  worst 100.0%
 
-The map (``route-6_congestion.png``) has the horizontal layers on the left
-and the vertical ones on the right, each 2.3 um tile coloured by its layers'
-highest share. The fullest parts are the vertical layers over the lag SRAMs
-and in the channel between them, where the lag SRAM inputs and the solver's
-wires reach the SRAM pins on the west edges, and M2 along the top of the
-record SRAM row.
+route-6's map, since replaced in this folder by route-7's, had the
+horizontal layers on the left and the vertical ones on the right, each 2.3
+um tile coloured by its layers' highest share. The fullest parts are the
+vertical layers over the lag SRAMs and in the channel between them, where
+the lag SRAM inputs and the solver's wires reach the SRAM pins on the west
+edges, and M2 along the top of the record SRAM row.
 
 ECO stage
 ---------
