@@ -64,7 +64,8 @@
       "+test=reset_sweep +seed=5",
       "+test=reset_traffic +seed=6",
       "+test=reset_solve +seed=7",
-      "+test=idle"
+      "+test=idle",
+      "+test=window_race,reset_window +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -169,7 +169,10 @@ testbench (``+test=NAME``) unless a row says otherwise.
      - Open. Found by reading ``mpie_regs`` while writing the interface
        specification's concurrent-request rules; the RTL is unchanged since
        its freeze and the flag's set condition is not yet narrowed.
-     - none yet; no run of the testbench writes WIN_ADDR in that cycle
+     - ``window_race``, which fails on the current RTL: a write acting 3
+       cycles ahead of a waiting read's answer, or taken one aclk cycle
+       after an idle read, stops the next lag read from counting the index
+       up
    * - W2
      - A lag read whose word returns at the second aclk edge at which
        ``axi_rst_n`` is low counts the window index up, but its answer is
@@ -177,4 +180,6 @@ testbench (``+test=NAME``) unless a row says otherwise.
        reset leaves the index as it was.
      - low
      - Open. Found by reading ``mpie_regs``, as W1.
-     - none yet; the testbench drops only a read that still waits
+     - ``reset_window``, which fails on the current RTL: with ``axi_rst_n``
+       falling 6 or 7 edges ahead of a waiting read's answer, the dropped
+       read still counts the index up

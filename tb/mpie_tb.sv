@@ -411,11 +411,14 @@ module mpie_tb;
   bit          hold_pending = 0;
   logic [28:0] hold_value = 0;
 
+  longint aclk_edge = 0;
+
   always @(posedge sample) begin : monitor
     logic [31:0] word;
     logic [31:0] want;
     int          tag;
     edge_aclk = axi_clk_en;
+    if (edge_aclk) aclk_edge = cycle + 1;
     hs_cap = cap_valid && cap_ready;
     hs_res = res_valid && res_ready;
     hs_aw = edge_aclk && s_axi_awvalid && s_axi_awready;
@@ -712,6 +715,7 @@ module mpie_tb;
     int          addr_wait;
     int          data_wait;
     bit          hold_in_reset;
+    bit          drop_at_release;
     longint      issue_cycle;
     longint      addr_cycle;
     longint      data_cycle;
@@ -735,6 +739,7 @@ module mpie_tb;
     x.addr_wait = 0;
     x.data_wait = 0;
     x.hold_in_reset = 0;
+    x.drop_at_release = 0;
     return x;
   endfunction
 
@@ -766,6 +771,7 @@ module mpie_tb;
     bit     addr_done;
     bit     data_done;
     bit     both_before;
+    bit     waited_in_reset;
     int     addr_wait;
     int     data_wait;
     longint limit;
@@ -782,11 +788,21 @@ module mpie_tb;
     x.done = 0;
     x.aborted = 0;
     x.timed_out = 0;
+    waited_in_reset = 0;
     limit = cycle + axi_timeout;
     if (x.write) s_axi_bready = 1;
     else s_axi_rready = 1;
     forever begin
       if (!axi_rst_n && !x.hold_in_reset) begin
+        if (x.write) write_idle();
+        else read_idle();
+        x.aborted = 1;
+        return;
+      end
+
+      // taken in full before axi_rst_n and not answered by its release
+      if (!axi_rst_n && addr_done && data_done) waited_in_reset = 1;
+      if (waited_in_reset && axi_rst_n && x.drop_at_release) begin
         if (x.write) write_idle();
         else read_idle();
         x.aborted = 1;
@@ -2341,6 +2357,384 @@ module mpie_tb;
     wait_results(2 * BLOCK_CYCLES, "block after both resets");
   endtask
 
+  // lag reads against WIN_ADDR writes and axi_rst_n
+  //
+  // A lag read taken in a solve waits for the running sweep to end. The bench
+  // measures once a block how many cycles after a result the next answer is
+  // taken, and places a write or a reset on chosen clk edges around the
+  // answers that follow. A write acts only at an edge between aclk edges, so
+  // blocks are fed once with their results on aclk edges and once between.
+  //
+  // Only the first six results of an eight-iteration block have a sweep after
+  // them, so a block takes the measuring read and five aimed ones. A read that
+  // finds no sweep fails its check as unable to run.
+  function automatic bit is_aclk_edge(longint number);
+    return (number - aclk_edge) % 2 == 0;
+  endfunction
+
+  function automatic string edge_class(bit on_aclk);
+    return on_aclk ? "results on aclk edges" : "results between aclk edges";
+  endfunction
+
+  // no subtraction of block b reaches the lag or the one after it
+  function automatic bit steady_lag(int b, int lag);
+    int delay;
+    if (lag < 0 || lag > 2046) return 0;
+    for (int i = 0; i < block_results(b); i++) begin
+      delay = int'(case_res[b*8+i][27:16]);
+      if (lag > delay - 18 && lag < delay + 17) return 0;
+    end
+    return case_c[b*2048+lag] == case_resid[b*2048+lag] && case_c[b*2048+lag+1] == case_resid[b*2048+lag+1];
+  endfunction
+
+  function automatic logic [31:0] lag_value(int b, int lag);
+    return case_resid[b*2048+lag];
+  endfunction
+
+  // two steady lags, with the four values of each lag and the next all different
+  function automatic bit pick_lags(int b, output int first, output int second);
+    logic [31:0] values [4];
+    bit          distinct;
+    for (int tries = 0; tries < 10000; tries++) begin
+      first = random_below(2047);
+      second = random_below(2047);
+      if (steady_lag(b, first) && steady_lag(b, second)) begin
+        values[0] = lag_value(b, first);
+        values[1] = lag_value(b, first + 1);
+        values[2] = lag_value(b, second);
+        values[3] = lag_value(b, second + 1);
+        distinct = 1;
+        for (int i = 0; i < 4; i++) begin
+          for (int j = i + 1; j < 4; j++) if (values[i] == values[j]) distinct = 0;
+        end
+        if (distinct) return 1;
+      end
+    end
+    first = 0;
+    second = 1;
+    return 0;
+  endfunction
+
+  longint anchors_used = 0;
+
+  // with the sequencer idle the block starts at a fixed distance from the feed
+  task automatic feed_idle_block(int b, bit shifted);
+    wait_state(STATE_IDLE, 4000, block_name(b));
+    configure(b);
+    reg_write(REG_CTRL, 32'h1);
+    anchors_used = results_received;
+    align_aclk();
+    if (shifted) step();
+    push_block(b);
+    expect_block(b);
+  endtask
+
+  // The next result of the block other than its last. One found more than 60
+  // cycles late is passed over, because the edges aimed from it may have gone by.
+  task automatic next_anchor(longint limit_cycles, output longint anchor);
+    longint limit;
+    limit = cycle + limit_cycles;
+    anchor = -1;
+    while (cycle < limit) begin
+      if (results_received > anchors_used) begin
+        anchors_used = results_received;
+        if (last_result[31]) return;
+        if (cycle <= result_cycles[result_cycles.size() - 1] + 60) begin
+          anchor = result_cycles[result_cycles.size() - 1];
+          return;
+        end
+      end
+      step();
+    end
+  endtask
+
+  task automatic solve_read_pair(int b, longint anchor, string name, output longint answer_offset);
+    xfer_t       read_x;
+    xfer_t       next_x;
+    logic [31:0] index;
+    int          first;
+    int          second;
+    check_begin(name);
+    require(pick_lags(b, first, second), $sformatf("%s has no steady lags", block_name(b)));
+    reg_write(REG_WIN_ADDR, first);
+    read_x = make_read(REG_WIN_DATA);
+    next_x = make_read(REG_WIN_DATA);
+    while (cycle < anchor + 8) step();
+    axi_run(read_x);
+    axi_run(next_x);
+    reg_read(REG_WIN_ADDR, index);
+    answer_offset = read_x.resp_cycle - anchor;
+    expect32("first read response", read_x.resp, OKAY);
+    expect32($sformatf("lag %0d", first), read_x.rdata, lag_value(b, first));
+    expect32("next read response", next_x.resp, OKAY);
+    expect32($sformatf("lag %0d", first + 1), next_x.rdata, lag_value(b, first + 1));
+    expect32("WIN_ADDR once both are answered", index, first + 2);
+    require(read_x.done && read_x.resp_cycle - read_x.addr_cycle > 100, "the first lag read did not wait for a sweep");
+    check_end($sformatf("answered at edge %0d, %0d cycles after the result, after waiting %0d cycles", read_x.resp_cycle,
+                        answer_offset, read_x.resp_cycle - read_x.addr_cycle));
+  endtask
+
+  // A WIN_ADDR write against a lag read, then the next lag read and the index.
+  // In a solve, aim is the number of cycles by which the write acts ahead of
+  // the answer. While idle (anchor < 0) it is the number of aclk edges between
+  // the read and the write.
+  task automatic race_trial(int b, longint anchor, longint answer_offset, int aim, string name, output int ahead);
+    xfer_t       read_x;
+    xfer_t       next_x;
+    xfer_t       write_x;
+    logic [31:0] index;
+    int          first;
+    int          second;
+    longint      write_edge;
+    longint      served;
+    check_begin(name);
+    require(pick_lags(b, first, second), $sformatf("%s has no steady lags", block_name(b)));
+    reg_write(REG_WIN_ADDR, first);
+    read_x = make_read(REG_WIN_DATA);
+    next_x = make_read(REG_WIN_DATA);
+    write_x = make_write(REG_WIN_ADDR, second);
+    if (anchor < 0) begin
+      align_aclk();
+      write_x.addr_wait = aim;
+      write_x.data_wait = aim;
+    end else begin
+      while (cycle < anchor + 8) step();
+    end
+    served = read_served;
+    fork
+      begin
+        axi_run(read_x);
+        axi_run(next_x);
+      end
+      begin
+        // Taken at the aclk edge just before the edge at which it acts. A read
+        // answered before then found no sweep, and the write is left out.
+        if (anchor >= 0) while (cycle < anchor + answer_offset - aim - 2 && read_served == served) step();
+        if (anchor < 0 || read_served == served) axi_run(write_x);
+      end
+    join
+    reg_read(REG_WIN_ADDR, index);
+
+    write_edge = (write_x.addr_cycle > write_x.data_cycle ? write_x.addr_cycle : write_x.data_cycle) + 1;
+    ahead = int'(read_x.resp_cycle - write_edge);
+    if (!write_x.done || write_edge <= read_x.addr_cycle || write_edge > next_x.addr_cycle) begin
+      report($sformatf("check cannot run: %s: write %s, reads taken at edges %0d and %0d", check_name,
+                       write_x.done ? $sformatf("taken at edge %0d", write_edge - 1) : "left out", read_x.addr_cycle,
+                       next_x.addr_cycle));
+      ahead = 1000;
+    end else begin
+      expect32("first read response", read_x.resp, OKAY);
+      expect32($sformatf("first read, lag %0d", first), read_x.rdata, lag_value(b, first));
+      expect32("write response", write_x.resp, OKAY);
+      expect32("next read response", next_x.resp, OKAY);
+      expect32($sformatf("next read, lag %0d", second), next_x.rdata, lag_value(b, second));
+      expect32("WIN_ADDR once the next lag read is answered", index, second + 1);
+    end
+    check_end($sformatf("write acts at edge %0d, the answer is taken at edge %0d after a wait of %0d", write_edge,
+                        read_x.resp_cycle, read_x.resp_cycle - read_x.addr_cycle));
+  endtask
+
+  task automatic test_window_race();
+    int     aims [5] = '{9, 7, 5, 3, 1};
+    bit     seen [2][64];
+    bit     class_seen [2];
+    bit     on_aclk;
+    longint anchor;
+    longint answer_offset;
+    int     ahead;
+    string  missing;
+    load_case("workload");
+    require(case_blocks >= 2, "workload needs two blocks");
+    ready_mode = READY_HIGH;
+    for (int c = 0; c < 2; c++) begin
+      class_seen[c] = 0;
+      for (int i = 0; i < 64; i++) seen[c][i] = 0;
+    end
+
+    for (int b = 0; b < 2; b++) begin
+      feed_idle_block(b, b);
+      next_anchor(2 * BLOCK_CYCLES, anchor);
+      require(anchor >= 0, $sformatf("%s: no result", block_name(b)));
+      if (anchor >= 0) begin
+        on_aclk = is_aclk_edge(anchor);
+        class_seen[on_aclk] = 1;
+        // measuring read pair
+        solve_read_pair(b, anchor, $sformatf("%s, %s: two lag reads in a solve", block_name(b), edge_class(on_aclk)),
+                        answer_offset);
+        foreach (aims[i]) begin
+          next_anchor(400, anchor);
+          require(anchor >= 0, $sformatf("%s: no sweep left for a write %0d cycles ahead", block_name(b), aims[i]));
+          if (anchor < 0) break;
+          race_trial(b, anchor, answer_offset, aims[i],
+                     $sformatf("%s, %s: WIN_ADDR write aimed %0d cycles ahead of a waiting lag read's answer",
+                               block_name(b), edge_class(on_aclk), aims[i]), ahead);
+          if (ahead > -32 && ahead < 32) seen[on_aclk][ahead + 32] = 1;
+        end
+      end
+      wait_block_results(b, 4000);
+      wait_state(STATE_IDLE, 2000, {block_name(b), " end"});
+
+      // idle reads, whose words return after the SRAM latency alone
+      if (b == 0) begin
+        for (int k = 0; k < 4; k++) begin
+          race_trial(b, -1, 0, k, $sformatf("while idle: WIN_ADDR write taken %0d aclk edges after a lag read", k), ahead);
+        end
+      end
+    end
+
+    // sweep coverage
+    check_begin("window race sweep");
+    missing = "";
+    for (int c = 0; c < 2; c++) begin
+      if (!class_seen[c]) missing = {missing, " ", edge_class(c)};
+      for (int a = 1; a <= 9 && class_seen[c]; a += 2) begin
+        if (!seen[c][a + 32]) missing = $sformatf("%s %0d ahead with %s,", missing, a, edge_class(c));
+      end
+    end
+    require(missing == "", $sformatf("sweep did not reach%s", missing));
+    check_end("writes 1 to 9 cycles ahead of the answer with either clk phase of the result edges");
+  endtask
+
+  // A lag read with axi_rst_n falling around its answer. In a solve, aim is
+  // the number of edges by which the reset falls ahead of the expected answer,
+  // and below zero the reset falls just after the answer. While idle
+  // (anchor < 0) it is the number of edges after the read is taken.
+  task automatic reset_trial(int b, longint anchor, longint answer_offset, int aim, string name,
+                             output longint answer_edge, output longint second_edge);
+    xfer_t       read_x;
+    logic [31:0] index;
+    logic [31:0] value;
+    logic [31:0] want_index;
+    int          first;
+    int          second;
+    longint      read_edge;
+    longint      fall_edge;
+    longint      third_edge;
+    longint      served;
+    check_begin(name);
+    require(pick_lags(b, first, second), $sformatf("%s has no steady lags", block_name(b)));
+    reg_write(REG_WIN_ADDR, first);
+    read_x = make_read(REG_WIN_DATA);
+    read_x.hold_in_reset = 1;
+    read_x.drop_at_release = 1;
+    if (anchor < 0) align_aclk();
+    else while (cycle < anchor + 8) step();
+    read_edge = cycle + 1;
+    served = read_served;
+    fork
+      axi_run(read_x);
+      begin
+        if (anchor < 0) while (cycle < read_edge + aim - 1) step();
+        else if (aim < 0) while (read_served == served) step();
+        else while (cycle < anchor + answer_offset - aim - 1) step();
+        fall_edge = cycle + 1;
+        pulse_reset(0, 1, 1);
+      end
+    join
+    reg_read(REG_WIN_ADDR, index);
+
+    second_edge = fall_edge + (is_aclk_edge(fall_edge) ? 2 : 3);
+    third_edge = second_edge + 2;
+    answer_edge = read_x.done ? read_x.resp_cycle : -1;
+    if (anchor < 0) begin
+      require(read_x.addr_cycle == read_edge, $sformatf("read taken at edge %0d, not %0d", read_x.addr_cycle, read_edge));
+    end else begin
+      require(read_x.addr_cycle >= 0 && read_x.addr_cycle < fall_edge, "the read was not taken before the reset");
+      require(!read_x.done || read_x.resp_cycle - read_x.addr_cycle > 100, "the read was answered without a wait");
+    end
+    if (read_x.done) begin
+      expect32("read response", read_x.resp, OKAY);
+      expect32($sformatf("answered read, lag %0d", first), read_x.rdata, lag_value(b, first));
+      if (read_x.resp_cycle > third_edge) begin
+        report($sformatf("%s: answered at edge %0d, after the third aclk edge %0d in reset", check_name, read_x.resp_cycle,
+                         third_edge));
+      end
+      want_index = first + 1;
+      expect32("WIN_ADDR once the read was answered", index, want_index);
+    end else if (read_x.aborted) begin
+      want_index = first;
+      expect32("WIN_ADDR once the read was dropped", index, want_index);
+    end else begin
+      want_index = first;
+      report($sformatf("%s: the lag read was neither answered nor dropped", check_name));
+    end
+
+    // idle: the next read shows the word at the index
+    if (anchor < 0) begin
+      reg_read(REG_WIN_DATA, value);
+      expect32($sformatf("next read, lag %0d", want_index), value, lag_value(b, want_index));
+      expect_read("WIN_ADDR once the next read is answered", REG_WIN_ADDR, want_index + 1);
+    end
+    check_end($sformatf("read taken at edge %0d, axi_rst_n low from edge %0d, second aclk edge in reset %0d, %s",
+                        read_x.addr_cycle, fall_edge, second_edge,
+                        read_x.done ? $sformatf("answered at edge %0d", read_x.resp_cycle) : "dropped"));
+  endtask
+
+  task automatic test_reset_window();
+    int     aims [5] = '{8, 7, 6, 5, 4};
+    bit     seen [2][64];
+    bit     class_seen [2];
+    bit     on_aclk;
+    longint anchor;
+    longint answer_offset;
+    longint answer_edge;
+    longint second_edge;
+    string  missing;
+    load_case("workload");
+    require(case_blocks >= 2, "workload needs two blocks");
+    ready_mode = READY_HIGH;
+    for (int c = 0; c < 2; c++) begin
+      class_seen[c] = 0;
+      for (int i = 0; i < 64; i++) seen[c][i] = 0;
+    end
+
+    for (int b = 0; b < 2; b++) begin
+      feed_idle_block(b, b);
+      next_anchor(2 * BLOCK_CYCLES, anchor);
+      require(anchor >= 0, $sformatf("%s: no result", block_name(b)));
+      if (anchor >= 0) begin
+        on_aclk = is_aclk_edge(anchor);
+        class_seen[on_aclk] = 1;
+        reset_trial(b, anchor, 0, -1, $sformatf("%s, %s: axi_rst_n just after a waiting lag read's answer", block_name(b),
+                                                 edge_class(on_aclk)), answer_edge, second_edge);
+        answer_offset = answer_edge - anchor;
+        require(answer_edge >= 0, "the measuring read was not answered");
+        foreach (aims[i]) begin
+          next_anchor(400, anchor);
+          require(anchor >= 0, $sformatf("%s: no sweep left for a reset %0d edges ahead", block_name(b), aims[i]));
+          if (anchor < 0) break;
+          reset_trial(b, anchor, answer_offset, aims[i],
+                      $sformatf("%s, %s: axi_rst_n falling %0d edges ahead of a waiting lag read's answer",
+                                block_name(b), edge_class(on_aclk), aims[i]), answer_edge, second_edge);
+          if (anchor + answer_offset - second_edge >= 0 && anchor + answer_offset - second_edge < 64) begin
+            seen[on_aclk][anchor + answer_offset - second_edge] = 1;
+          end
+        end
+      end
+      wait_block_results(b, 4000);
+      wait_state(STATE_IDLE, 2000, {block_name(b), " end"});
+
+      if (b == 0) begin
+        for (int k = 1; k <= 6; k++) begin
+          reset_trial(b, -1, 0, k, $sformatf("while idle: axi_rst_n falling %0d edges after a lag read is taken", k),
+                      answer_edge, second_edge);
+        end
+      end
+    end
+
+    // sweep coverage
+    check_begin("reset window sweep");
+    missing = "";
+    for (int c = 0; c < 2; c++) begin
+      if (!class_seen[c]) missing = {missing, " ", edge_class(c)};
+      for (int a = 2; a <= 6 && class_seen[c]; a += 2) begin
+        if (!seen[c][a]) missing = $sformatf("%s second aclk edge %0d ahead with %s,", missing, a, edge_class(c));
+      end
+    end
+    require(missing == "", $sformatf("sweep did not reach%s", missing));
+    check_end("second aclk edge in reset 2 to 6 cycles ahead of the expected answer with either clk phase of the result edges");
+  endtask
+
   // idle: configured and running, with no record offered for the window
   longint idle_window = 20000;
   bit     idle_traffic = 0;
@@ -2407,7 +2801,48 @@ module mpie_tb;
     finish_run();
   end
 
+  // a +test list runs its scenarios in order, in one simulation
+  string test_list [$];
+  int    turn = -1;
+  bit    turn_over = 0;
+
+  function automatic longint scenario_watchdog(string name);
+    case (name)
+      "workload":        return 4 * BLOCK_CYCLES;
+      "reflections":     return 3 * BLOCK_CYCLES;
+      "average":         return 9 * BLOCK_CYCLES;
+      "threshold":       return 5 * BLOCK_CYCLES;
+      "repeat_extremes": return 6 * BLOCK_CYCLES;
+      "framing":         return 3 * BLOCK_CYCLES;
+      "registers":       return 200000;
+      "reset_sweep":     return 200000;
+      "reset_traffic":   return 6 * BLOCK_CYCLES;
+      "reset_solve":     return 5 * BLOCK_CYCLES;
+      "idle":            return idle_window + 5000;
+      "window_race":     return 3 * BLOCK_CYCLES;
+      "reset_window":    return 3 * BLOCK_CYCLES;
+      default:           return 0;
+    endcase
+  endfunction
+
+  function automatic int test_place(string name);
+    foreach (test_list[i]) if (test_list[i] == name) return i;
+    return -1;
+  endfunction
+
+  initial begin : scheduler
+    wait (tests_ready);
+    foreach (test_list[i]) begin
+      turn_over = 0;
+      turn = i;
+      wait (turn_over);
+    end
+    finish_run();
+  end
+
   initial begin : main
+    int first;
+    bit known;
     rst_n = 1;
     axi_rst_n = 1;
     scan_en = 0;
@@ -2428,23 +2863,23 @@ module mpie_tb;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (random_state == 0) random_state = 1;
     for (int i = 0; i < 8; i++) void'(random32());
-    case (test_name)
-      "workload":       watchdog_cycles = 4 * BLOCK_CYCLES;
-      "reflections":    watchdog_cycles = 3 * BLOCK_CYCLES;
-      "average":        watchdog_cycles = 9 * BLOCK_CYCLES;
-      "threshold":      watchdog_cycles = 5 * BLOCK_CYCLES;
-      "repeat_extremes": watchdog_cycles = 6 * BLOCK_CYCLES;
-      "framing":        watchdog_cycles = 3 * BLOCK_CYCLES;
-      "registers":      watchdog_cycles = 200000;
-      "reset_sweep":    watchdog_cycles = 200000;
-      "reset_traffic":  watchdog_cycles = 6 * BLOCK_CYCLES;
-      "reset_solve":    watchdog_cycles = 5 * BLOCK_CYCLES;
-      "idle":           watchdog_cycles = idle_window + 5000;
-      default: begin
-        $display("BENCH FAIL unknown test '%s'", test_name);
+    watchdog_cycles = 0;
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (test_list[i]) begin
+      known = scenario_watchdog(test_list[i]) > 0;
+      for (int j = 0; j < i; j++) if (test_list[j] == test_list[i]) known = 0;
+      if (!known) begin
+        $display("BENCH FAIL unknown or repeated test '%s'", test_list[i]);
         $finish;
       end
-    endcase
+      watchdog_cycles += scenario_watchdog(test_list[i]);
+    end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     $display("test %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
     started = 1;
@@ -2460,90 +2895,145 @@ module mpie_tb;
 
   // one process a test keeps each coroutine small enough to compile quickly
   initial begin : run_workload
+    int place;
     wait (tests_ready);
-    if (test_name == "workload") begin
+    place = test_place("workload");
+    if (place >= 0) begin
+      wait (turn == place);
       test_workload();
-      finish_run();
+      turn_over = 1;
     end
   end
 
   initial begin : run_reflections
+    int place;
     wait (tests_ready);
-    if (test_name == "reflections") begin
+    place = test_place("reflections");
+    if (place >= 0) begin
+      wait (turn == place);
       test_reflections();
-      finish_run();
+      turn_over = 1;
     end
   end
 
   initial begin : run_average
+    int place;
     wait (tests_ready);
-    if (test_name == "average") begin
+    place = test_place("average");
+    if (place >= 0) begin
+      wait (turn == place);
       test_average();
-      finish_run();
+      turn_over = 1;
     end
   end
 
   initial begin : run_threshold
+    int place;
     wait (tests_ready);
-    if (test_name == "threshold") begin
+    place = test_place("threshold");
+    if (place >= 0) begin
+      wait (turn == place);
       test_threshold();
-      finish_run();
+      turn_over = 1;
     end
   end
 
   initial begin : run_repeat_extremes
+    int place;
     wait (tests_ready);
-    if (test_name == "repeat_extremes") begin
+    place = test_place("repeat_extremes");
+    if (place >= 0) begin
+      wait (turn == place);
       test_repeat_extremes();
-      finish_run();
+      turn_over = 1;
     end
   end
 
   initial begin : run_framing
+    int place;
     wait (tests_ready);
-    if (test_name == "framing") begin
+    place = test_place("framing");
+    if (place >= 0) begin
+      wait (turn == place);
       test_framing();
-      finish_run();
+      turn_over = 1;
     end
   end
 
   initial begin : run_registers
+    int place;
     wait (tests_ready);
-    if (test_name == "registers") begin
+    place = test_place("registers");
+    if (place >= 0) begin
+      wait (turn == place);
       test_registers();
-      finish_run();
+      turn_over = 1;
     end
   end
 
   initial begin : run_reset_sweep
+    int place;
     wait (tests_ready);
-    if (test_name == "reset_sweep") begin
+    place = test_place("reset_sweep");
+    if (place >= 0) begin
+      wait (turn == place);
       test_reset_sweep();
-      finish_run();
+      turn_over = 1;
     end
   end
 
   initial begin : run_reset_traffic
+    int place;
     wait (tests_ready);
-    if (test_name == "reset_traffic") begin
+    place = test_place("reset_traffic");
+    if (place >= 0) begin
+      wait (turn == place);
       test_reset_traffic();
-      finish_run();
+      turn_over = 1;
     end
   end
 
   initial begin : run_reset_solve
+    int place;
     wait (tests_ready);
-    if (test_name == "reset_solve") begin
+    place = test_place("reset_solve");
+    if (place >= 0) begin
+      wait (turn == place);
       test_reset_solve();
-      finish_run();
+      turn_over = 1;
+    end
+  end
+
+  initial begin : run_window_race
+    int place;
+    wait (tests_ready);
+    place = test_place("window_race");
+    if (place >= 0) begin
+      wait (turn == place);
+      test_window_race();
+      turn_over = 1;
+    end
+  end
+
+  initial begin : run_reset_window
+    int place;
+    wait (tests_ready);
+    place = test_place("reset_window");
+    if (place >= 0) begin
+      wait (turn == place);
+      test_reset_window();
+      turn_over = 1;
     end
   end
 
   initial begin : run_idle
+    int place;
     wait (tests_ready);
-    if (test_name == "idle") begin
+    place = test_place("idle");
+    if (place >= 0) begin
+      wait (turn == place);
       test_idle();
-      finish_run();
+      turn_over = 1;
     end
   end
 
