@@ -9,8 +9,8 @@ of the plan and the requirements. Rows C1 and C2 came after the change to 12
 columns, from a script on the reference model that showed which faults of
 the 12-column alignment and accumulator the bench's 2,048-lag comparison
 sees (run function-2); that change had no review of the plan of its own.
-Rows W1 and W2 are open faults of the RTL, found by reading it after the
-freeze, with no fix and no test yet. Test names are runs of the top-level
+Rows W1 and W2 are faults of the RTL found by reading it after the freeze.
+Their runs failed on the frozen RTL and pass on the fixed one. Test names are runs of the top-level
 testbench (``+test=NAME``) unless a row says otherwise.
 
 .. list-table::
@@ -166,20 +166,24 @@ testbench (``+test=NAME``) unless a row says otherwise.
        window index up, against the Window rule of the interface
        specification.
      - medium
-     - Open. Found by reading ``mpie_regs`` while writing the interface
-       specification's concurrent-request rules; the RTL is unchanged since
-       its freeze and the flag's set condition is not yet narrowed.
-     - ``window_race``, which fails on the current RTL: a write acting 3
-       cycles ahead of a waiting read's answer, or taken one aclk cycle
-       after an idle read, stops the next lag read from counting the index
-       up
+     - Found by reading ``mpie_regs`` while writing the interface
+       specification's concurrent-request rules. The flag is now set only
+       by a write taken with the lag read or while it waits for its grant,
+       and a write in the cycle of the word's return cancels that read's
+       count.
+     - ``window_race``. On the frozen RTL a write acting 3 cycles ahead of
+       a waiting read's answer, or taken one aclk cycle after an idle read,
+       stopped the next lag read from counting the index up
    * - W2
      - A lag read whose word returns at the second aclk edge at which
        ``axi_rst_n`` is low counts the window index up, but its answer is
        dropped by the reset, against the rule that a read dropped by the AXI
        reset leaves the index as it was.
      - low
-     - Open. Found by reading ``mpie_regs``, as W1.
-     - ``reset_window``, which fails on the current RTL: with ``axi_rst_n``
-       falling 6 or 7 edges ahead of a waiting read's answer, the dropped
-       read still counts the index up
+     - Found by reading ``mpie_regs``, as W1. The count now comes one clk
+       cycle after the word returns, and only if the synchronized AXI reset
+       is still high then, because the slave is idle by the aclk edge that
+       would answer a word returning at the edge where that reset falls.
+     - ``reset_window``. On the frozen RTL, with ``axi_rst_n`` falling 6 or
+       7 edges ahead of a waiting read's answer, the dropped read still
+       counted the index up

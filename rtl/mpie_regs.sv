@@ -67,6 +67,7 @@ module mpie_regs #(
   logic [7:0]  win_addr_q;
   logic [2:0]  win_lane_q;
   logic        index_written;
+  logic        lag_count;
 
   logic        run_q;
   logic        hold_q;
@@ -145,9 +146,11 @@ module mpie_regs #(
         framing_q <= framing_q + 16'd1;
       end
 
-      // A lag read counts the index up only when its word returns, so a read
-      // dropped by the AXI reset leaves it alone. A WIN_ADDR write during the
-      // wait, or in the cycle of the read, stands.
+      // A lag read counts the index up in the cycle after its word returns,
+      // and only while the AXI reset has not reached this domain. A word that
+      // returns at the aclk edge where the synchronized reset falls is never
+      // answered, because the slave is idle by the next aclk edge. A WIN_ADDR
+      // write during the wait, or in the cycle of the read, stands.
       if (win_addr_write) begin
         if (wr_strb[0]) begin
           index_q[7:0] <= wr_data[7:0];
@@ -158,7 +161,7 @@ module mpie_regs #(
         end
       end else if (win_data_read & ~lag_read) begin
         index_q <= index_q + 12'd1;
-      end else if ((read_state == READ_DATA) & ~index_written) begin
+      end else if (lag_count & axi_rst_n) begin
         index_q <= index_q + 12'd1;
       end
     end
@@ -266,10 +269,18 @@ module mpie_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n || !axi_rst_n) begin
       index_written <= 1'b0;
-    end else if (win_addr_write & (lag_read | (read_state != READ_IDLE))) begin
+    end else if (win_addr_write & (lag_read | (read_state == READ_GRANT))) begin
       index_written <= 1'b1;
     end else if (read_state == READ_DATA) begin
       index_written <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !axi_rst_n) begin
+      lag_count <= 1'b0;
+    end else begin
+      lag_count <= (read_state == READ_DATA) & ~index_written & ~win_addr_write;
     end
   end
 
