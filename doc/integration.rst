@@ -11,20 +11,18 @@ reset and test pins come in from the north. The ten SRAMs stand in one row
 along the south edge, which has no pins.
 
 The block is not signed off. The layout figures below are those of the
-fourth routed layout (run ``route-4``), which has 12 correlator columns,
-finished without the ECO stage. It misses hold at FF by 11.3 ps on 42 lag
-SRAM inputs, clock pin slew at TT on 43 pins (119.4 ps against 60 ps),
-signal slew on 8 pins and the DRC deck's V1.S.3 rule at 87 places (run
-``signoff-4``). The views under ``views/`` are that layout's. Later runs of
-the same flow (route-5, route-6) rebuilt it to the routed database marker
-for marker, and stopped in the ECO stage.
+seventh routed layout (run ``route-7``), which has 12 correlator columns and
+the RTL frozen at commit 56449da, finished without the ECO stage's timing
+sessions. It misses port skew (57.7 ps against 47.1 ps on 8 of 404 port
+registers), setup at SS by 4.0 ps, hold at FF by 11.8 ps and signal slew on
+8 pins (run ``signoff-7``). The views under ``views/`` are that layout's.
+route-7 has route-4's floorplan, pins, grid, placement and scan chains, so
+the figures read from route-4's databases below hold for it too.
 
-The outline, pins, supply straps and scan chains are read from route-4's
-databases, the static drop and the power come from its sign-off run, and
-the clock insertion delays from the flow's own extraction of it. The
-abstract and timing models under ``views/`` are rebuilt from each final
-layout, and sign-off holds them to it, so they take precedence over the
-numbers here.
+The static drop and the power come from signoff-7, the clock insertion
+delays from the flow's own extraction of route-7. The abstract and timing
+models under ``views/`` are rebuilt from each final layout, and sign-off
+holds them to it, so they take precedence over the numbers here.
 
 Outline and placement
 ---------------------
@@ -121,7 +119,7 @@ chip grid to land on the straps all over the block. The grid is designed for
 half of the limit (8.75 mV of 0.7 V), which leaves the other half to the chip
 grid and a margin for a placement and clock tree that draw more than the ones
 it was sized on.
-In route-4 the drop is 0.70% (4.89 mV) on VDD and 0.74% (5.16 mV) on VSS (run ``signoff-4``).
+In route-7 the drop is at most 0.74% (5.21 mV) on the worse rail (run ``signoff-7``).
 The chip grid's own drop up to the M7 pins adds to these figures. The drop
 rests on the specification's SRAM power (7 mW for each 256x128 macro and 4 mW
 for each 256x64) and on a typical-only SRAM model, so it is an estimate.
@@ -150,14 +148,14 @@ Port budgets count from the mean clock arrival at the block's registers, so
 the chip's tree must balance ``clk`` at the block pin against the neighbours'
 registers with the block's insertion delay in mind. The delay from the
 ``clk`` pin to the registers (rising edge, ``scripts/clock_report.tcl`` on
-route-4's final database and its SPEF, an estimate) is:
+route-7's final database and its SPEF, an estimate) is:
 
 ======  ==============================  ==============================
 Model   Earliest                        Latest
 ======  ==============================  ==============================
-ss      424 ps                          518 ps                        
-tt      309 ps                          386 ps                        
-ff      245 ps                          313 ps                        
+ss      395 ps                          529 ps
+tt      287 ps                          391 ps
+ff      227 ps                          315 ps
 ======  ==============================  ==============================
 
 Resets
@@ -290,7 +288,7 @@ to 6. These ports are integrated from their budgets above.
 Power
 -----
 
-All figures are at TT, from the sign-off run of route-4 (``signoff-4``) and,
+All figures are at TT, from the sign-off run of route-7 (``signoff-7``) and,
 for idle, from ``scripts/idle_power.sh`` on the same layout.
 
 ======================================  ==========================================
@@ -299,8 +297,8 @@ Figure                                  Value
 workload, whole block                   104.1 mW
 of which SRAMs                          82.0 mW
 of which standard cells                 22.1 mW
-idle, standard cells                    2.18 mW
-idle to workload, standard cells        9.9% (limit 15%)
+idle, standard cells                    2.15 mW
+idle to workload, standard cells        9.8% (limit 15%)
 ======================================  ==========================================
 
 The workload is the testbench's sustained run. The SRAM figure is their

@@ -34,6 +34,7 @@ route-6       56449da         ECO, stopped    +0.9      0.0        -11.4   0    
 eco-4         56449da         ECO hold trial  n/a       n/a        -11.4   n/a          7      n/a        ``eco-4.rst``
 eco-5         56449da         ECO hold trial  n/a       n/a        -11.4   n/a          2      n/a        ``eco-5.rst``
 route-7       56449da         sign-off        -4.0      -5.5       -11.8   0            0      8,375      ``route-7.rst``
+function-3    74cd5b0         RTL checks      n/a       n/a        n/a     n/a          n/a    n/a        ``function-3.rst``
 signoff-7     56449da         sign-off        -4.0      -5.5       -11.8   n/a          0      8,375      ``signoff-7.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  =====  =========  ======================
 

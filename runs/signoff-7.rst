@@ -34,8 +34,11 @@ bank control (``rec_we``, ``fill_bank``, ``bank_full``) and the reset
 synchronizer of clk. Eight of them are port registers. On route-4 the same
 check read 45.5 ps. The flow's own probe at global route, which takes the
 registers reached from a data port through at most four buffers, read
-14.1 ps, and it does not reach these registers, which sit behind logic. The
-cause has not been traced to a net yet.
+14.1 ps, and it does not reach these registers, which sit behind logic.
+``scripts/clock_report.tcl`` on the final database and its SPEF puts the
+registers' arrivals at SS between 394.7 and 529.4 ps (route-4's: 424 and
+518 ps), so the mend made the early end earlier and the late end later,
+while the mean stayed. The cause has not been traced to a net yet.
 
 Figures
 -------

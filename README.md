@@ -11,16 +11,18 @@ about 60,000 standard cells after synthesis and ten SRAM macros.
 
 ![routed mpie](runs/mpie_final.png)
 
-The design is **not signed off**. Its last whole sign-off run, signoff-4,
-judged route-4's layout finished without the ECO stage: 24 groups pass,
-among them static drop, LVS, routing, equivalence, gatesim and mutants, and
-every project script passes. Setup passes (+4.3 ps) inside the slack group,
-which is open on hold. The misses, each in `signoff/pending`: hold at FF
-(-11.3 ps on 42 lag SRAM inputs, in both modes), clock pin slew (119.4 ps
-against 60 ps at TT on 43 pins), signal slew on 8 pins, and the DRC deck's
-V1.S.3 rule at 87 places. `make signoff` from an empty build folder (route-6)
-has not reached sign-off: like route-5, it stopped in the ECO stage, whose
-hold session routes about 6,900 nets and does not converge. See Status.
+The design is **not signed off**. Its last whole sign-off run, signoff-7,
+judged route-7's layout, finished without the ECO stage's timing sessions:
+26 groups pass, among them DRC, LVS, routing, static drop, power, equivalence,
+gatesim and mutants, and every project script passes. Clock pin slew now
+passes (34.9 ps at TT) and so does the DRC deck. The misses, each in
+`signoff/pending`: port skew (57.7 ps against 47.1 ps, 8 of 404 port
+registers), setup at SS (-4.0 ps, 2 endpoints), hold (-11.8 ps at FF, 29
+endpoints in the func mode), signal slew on 8 pins, and the record group,
+which compares with route-3. The ECO stage that mends setup, hold and slew
+on the routed database does not yet route clean, so `make signoff` does
+not finish. The layout is of the RTL frozen at 56449da; the register-file
+fix after it (W1 and W2) has not been through the flow. See Status.
 
 ## Targets and results
 
@@ -31,44 +33,45 @@ estimates.
 
 | Target | Limit (source) | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (specification) | +4.3 ps setup slack, the worst of every mode and corner after extraction | `signoff-4` |
-| Hold at SS and FF | 8 ps uncertainty (specification) | -11.3 ps at FF, 42 endpoints, all lag SRAM data inputs; the same paths in the shift mode | `signoff-4` |
-| Port registers | within 5% of the period (47 ps) of the mean arrival (sign-off) | 45.5 ps, 0 of 404 over | `signoff-4` |
-| Clock pin slew | at most 60 ps at TT (sign-off) | 119.4 ps, 43 of 6,891 pins over | `signoff-4` |
-| Record time, 12 columns, k = 0, 8 iterations | at most 93,000 cycles (locked goal) | 90,271 cycles (`bench_record_cycles`) | `signoff-4` |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (specification) | -4.0 ps setup slack at SS, 2 endpoints (`u_solver.multiplier_a_q[13]` to `u_mult_a.sum_q[26]`), the worst of every mode and corner after extraction | `signoff-7` |
+| Hold at SS and FF | 8 ps uncertainty (specification) | -11.8 ps at FF, 29 endpoints in the func mode and 40 in the shift mode; -4.6 ps at SS | `signoff-7` |
+| Port registers | within 5% of the period (47 ps) of the mean arrival (sign-off) | 57.7 ps, 8 of 404 over | `signoff-7` |
+| Clock pin slew | at most 60 ps at TT (sign-off) | 34.9 ps, none over | `signoff-7` |
+| Record time, 12 columns, k = 0, 8 iterations | at most 93,000 cycles (locked goal) | 90,271 cycles (`bench_record_cycles`) | `signoff-7` |
 | Solver gap between sweeps | at most 20 cycles (specification) | not measured by a run; an RTL assertion in the solver states the 20-cycle bound | none |
-| Standard cells | about 48,000 (specification; the size check allows 72,000 after synthesis) | 60,344 after synthesis by its statistics, 60,286 by sign-off's count (see the plan, Column count); 65,050 in the final layout, of which 3,264 hold buffers and 844 clock-tree buffers | `signoff-4`, `route-4` |
-| Die area | at most 36,800 um2 (locked goal) | 35,714 um2 (209.6 x 170.4 um) | `signoff-4` |
-| Outline | aspect ratio at most 1.4, 52% starting utilization (specification) | 205.3 x 166.1 um core (1.24), 51.9% at the start, 53.8% final | `route-4` |
+| Standard cells | about 48,000 (specification; the size check allows 72,000 after synthesis) | 60,344 after synthesis by its statistics, 60,286 by sign-off's count (see the plan, Column count); 64,907 in the final layout, of which 3,051 hold buffers and 899 clock-tree buffers | `signoff-7`, `route-7` |
+| Die area | at most 36,800 um2 (locked goal) | 35,714 um2 (209.6 x 170.4 um) | `signoff-7` |
+| Outline | aspect ratio at most 1.4, 52% starting utilization (specification) | 205.3 x 166.1 um core (1.24), 51.9% at the start, 53.8% final | `route-4`, `signoff-7` |
 | Power grid | M1 rails, M6 and M7 straps (specification) | M1 rails, 104 M7 straps of 0.288 um, 14 M6 ties and an M6/M7 ring; 9.2% of M6 and 22.7% of M7 tracks | `route-4` |
-| SLVT share | at most 35% of instances (specification) | 0.7% (442 of 65,050) | `signoff-4` |
-| Static IR drop | at most 2.5% per rail (specification) | 0.70% on VDD, 0.74% on VSS | `signoff-4` |
-| Idle standard-cell power | at most 15% of full load (specification) | 9.9% (2.18 mW against 22.06 mW, `scripts/idle_power.sh`, TT) | `signoff-4` |
-| Power on the workload | | 104 mW at TT, of which 82 mW in the SRAMs (Liberty plus the specification's 7 and 4 mW a macro) | `signoff-4` |
-| Layers | signals M1 to M7, no M8, M9 or upper vias in the GDS (specification) | none in `6_final.gds` (`scripts/check_gds_layers.py`) | `signoff-4` |
-| DRC | no class of error beyond a stock block's (specification) | 87 V1.S.3 markers on 76 of 378 windows | `signoff-4` |
-| Scan | 16 chains, each shifts (specification) | 16 chains of 430 and 431 flops pass (`scripts/scan_shift.sh`) | `signoff-4` |
-| Testbench | every run passes (sign-off) | 11 of 11 runs, on the RTL and on both netlists | `signoff-4`, `function-2` |
-| Coverage | 90% of lines and branches (sign-off) | 99.5% of lines, 98.4% of branches | `function-2` |
-| Mutants | 85% of 30, 70% of 20 in control (sign-off) | 29 of 30, 18 of 20; 3 survivors reasoned in run function-2 | `signoff-4` |
+| SLVT share | at most 35% of instances (specification) | 0.6% (370 of 64,907) | `signoff-7` |
+| Static IR drop | at most 2.5% per rail (specification) | 0.74% on the worst rail | `signoff-7` |
+| Idle standard-cell power | at most 15% of full load (specification) | 9.8% (2.15 mW against 22.07 mW, `scripts/idle_power.sh`, TT) | `signoff-7` |
+| Power on the workload | | 104 mW at TT, of which 82 mW in the SRAMs (Liberty plus the specification's 7 and 4 mW a macro) | `signoff-7` |
+| Layers | signals M1 to M7, no M8, M9 or upper vias in the GDS (specification) | none in `6_final.gds` (`scripts/check_gds_layers.py`) | `signoff-7` |
+| DRC | no class of error beyond a stock block's (specification) | none judged (76 of 378 windows) | `signoff-7` |
+| Scan | 16 chains, each shifts (specification) | 16 chains of 430 and 431 flops pass (`scripts/scan_shift.sh`) | `signoff-7` |
+| Testbench | every run passes (sign-off) | 11 of 11 runs on the frozen RTL and on both netlists (signoff-7); 12 of 12 with the W1 and W2 runs on the fixed RTL (function-3) | `signoff-7`, `function-3` |
+| Coverage | 90% of lines and branches (sign-off) | 99.75% of lines, 98.7% of branches on the fixed RTL | `function-3` |
+| Mutants | 85% of 30, 70% of 20 in control (sign-off) | 29 of 30, 19 of 20 on the fixed RTL; 2 survivors reasoned in run function-3 | `function-3` |
 
 ## Status
 
-The figures of the targets table come from route-4 (`runs/route-4.rst`) and
-its whole sign-off run signoff-4 (`runs/signoff-4.rst`): the flow of commit
-506ad8b on the RTL of commit 56449da, built by `make` up to routing, then
-finished by hand without the ECO stage. route-5 and route-6 are the flow of
-commit 585c0f3, whose tree, routes and figures up to the routed database are
-route-4's to the marker (the flow is deterministic at its fixed thread
-counts). route-6 is one `make signoff` on a new checkout with an empty build
-folder; it stopped in the ECO stage's hold session (`runs/route-6.rst`).
+The figures of the targets table come from route-7 (`runs/route-7.rst`) and
+its whole sign-off run signoff-7 (`runs/signoff-7.rst`): the flow of commit
+deb2cd7 on the RTL of commit 56449da, built by `make route` (synthesis to
+placement from route-6's build folder of commit 585c0f3, whose stamps were
+still valid), then finished by hand with the ECO stage's stack-cut session
+alone, because its timing sessions did not route clean. The testbench,
+coverage and mutant figures of the fixed RTL come from run function-3.
 
-RTL freeze: the RTL is frozen at commit 56449da, which set `NUM_COLUMNS` to
-12 because trial synthesis at 16 columns gave 69,194 cells against the
-specification's 48,000. After it, an RTL change needs a reason from a report,
-a review or a failing test, named in its commit message. Two faults found by
-reading the register file after the freeze (design review rows W1 and W2)
-are such reasons; neither is fixed or tested yet.
+RTL freeze: the RTL is frozen at commit 74cd5b0. It was frozen at 56449da,
+which set `NUM_COLUMNS` to 12, until two faults of the register file's
+window index (design review rows W1 and W2), found by reading the RTL, got
+failing runs (`window_race` and `reset_window`) and then the fix of commit
+74cd5b0. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message. No layout of the
+fixed RTL exists yet, so the committed views and every layout figure are of
+56449da's RTL, and the next `make` rebuilds everything from synthesis.
 
 Closed:
 
@@ -78,75 +81,53 @@ Closed:
 - Reference model and its test cases (`model/`, `tests/cases/`).
 - The full RTL at 12 columns, tested at 12, 16 and 20 columns; testbench,
   coverage and mutants, with the idle scenario (`+test=idle`) inside the
-  top-level testbench.
+  top-level testbench, and the W1 and W2 runs, which failed on the frozen
+  RTL and pass on the fixed one (function-3).
 - Synthesis that keeps every register element's name, so the rtl check
   pairs every register.
 - Floorplan at 52% from the 12-column netlist, the grid on M1, M6 and M7
-  only, placement, branch-aware scan stitching, a tree with balanced gated
-  branches and early record SRAM clocks, repair in both modes and routing
-  with no marker (no global-route overflow; congestion map in
-  `runs/route-6_congestion.png`), all by `make`, from an empty build folder
-  in route-6. Hold buffers fell from 11,644 (route-3) to 3,264, those on
-  scan inputs from 7,558 to 867.
-- The ECO stage's setup session: on route-6's routed database it mended the
-  9 slew and load misses with one buffer and routed its 38 nets with no
-  marker (setup +0.9 ps before, by its own extraction; the repair then found
-  no setup miss, and the slack after its route was not measured).
-- On route-4 (signoff-4): setup, port skew, routing, LVS, static drop, power,
-  placement, grid, macros, parasitics, corners, constrained paths,
-  exceptions, sdc, size, equiv, the rtl check's proof, structure, crossings,
-  gatesim, goals and the committed views (`rebuilt`), and every project
-  script.
+  only, placement, branch-aware scan stitching, a tree with mended leaf
+  nets, balanced gated branches and early record SRAM clocks, repair in
+  both modes and routing with no marker and no global-route overflow
+  (congestion map in `runs/route-7_congestion.png`), all by `make`. Hold
+  buffers fell from 11,644 (route-3) to 3,051.
+- Clock pin slew: 34.9 ps at TT, none over 60 ps (signoff-7; route-4 had
+  119.4 ps on 43 pins). The tree stage now mends leaf nets whose sinks
+  spread over 20 um or whose buffer the legalizer left over 10 um away.
+- The DRC deck's V1.S.3 rule, where signal V1s met the rail stacks: the ECO
+  stage's stack-cut session leaves no marker (signoff-7; route-4 had 87).
+- On route-7 (signoff-7): routing, LVS, DRC, static drop, power, placement,
+  grid, macros, parasitics, corners, constrained paths, exceptions, sdc,
+  size, equiv, rtl, structure, crossings, gatesim, goals and the committed
+  views (`rebuilt`), and every project script.
 
 Open (each in `signoff/pending` with its figure, unless said):
 
-- The ECO stage's hold session does not converge (not a sign-off item). On
-  route-6 it mends the -11.4 ps at FF with its 9 ps margin by 301 new or
-  moved cells, and routes 6,884 nets: the changed ones and every net on a
-  cell within 1 um of them. Its detailed route fell from 20,813 markers to
-  14 in 12 passes, then rose to over 100 in the router's later passes, and
-  it was stopped. route-5 stopped in the same session (a machine restart),
-  and a trial on route-4 stood at 20 markers after an hour. The repair
-  reaches positive slack with 61 buffers; the rest of the 9 ps margin takes
-  about 200 more. The margin came from route-3, but on these routes the
-  session's own extraction read -11.4 ps at `u_lag_0.u_macro/wd_in[43]`
-  where signoff-4 read -11.3 ps at the same pin. Next: a margin from that
-  measured change (a few ps, not 9), fewer nets to route (the moved cells'
-  own nets and their nearest neighbours), and a bounded router run
-  (`-droute_end_iter`) before the stage's own retry with the marker nets.
-  In a trial with a 3 ps margin (30 buffers, 2,411 nets) and the router
-  bounded to 8 passes, the first route left 7 markers, and the retry, which
-  routes all 2,411 nets again, read 41 after its first pass and was stopped
-  (`runs/eco-4.rst`). Until the
-  session routes clean, `make signoff` cannot finish.
-- Hold at FF: -11.3 ps on 42 lag SRAM data inputs, in the func and shift
-  modes (signoff-4). The lag SRAMs keep the registers' mean clock, because
-  their inputs through the lag mux have little setup slack. The ECO hold
-  session is what mends it.
-- Clock pin slew: 119.4 ps at TT on 43 pins (signoff-4). The tree builder
-  puts leaf buffers at branch points that fall on the SRAMs, and the
-  legalizer moves them to the SRAMs' west side, up to 45 um from their
-  sinks. Mending those leaf nets in the tree stage, before the gated
-  branches are balanced, left 1 pin over 60 ps at global route against 58,
-  with the same slack and port skew (`runs/cts-3.rst`). It is not yet in the
-  flow. The ECO clock session mended the slew on the routed database but
-  moved register arrivals too far (`runs/eco-3.rst`).
-- Signal slew on 8 pins of two nets (signoff-4), which the ECO setup session
-  mends (above).
-- The DRC deck's V1.S.3 rule at 87 places (signoff-4), where signal V1s meet
-  the rail stacks; the router's LEF has no such rule. The ECO stage's last
-  session takes out the rail stacks' end cuts near another V1; on route-4's
-  final layout none of the 87 places kept its cut, and the deck has not
-  been run on the result (`runs/eco-3.rst`).
+- The ECO stage's timing sessions do not route clean (not a sign-off
+  item), so `make signoff` does not finish. On route-6's database the hold
+  session's route left markers that no retry of the marker nets cleared
+  (`runs/eco-5.rst`). On route-7 the setup session's route met a pin
+  without an access point (DRT-1231) beside its edit and then 129 markers
+  on a 60 um net that it had to route again (`runs/route-7.rst`). Next: one
+  detailed route of the whole design from the guides after every ECO
+  session has made its edits, which the route stage always ended with no
+  marker.
+- Setup at SS: -4.0 ps on 2 endpoints, and signal slew on 8 pins of one
+  25-load net (signoff-7); the ECO setup session mends both.
+- Hold: -11.8 ps at FF, 29 endpoints in the func mode and 40 in the shift
+  mode, -4.6 ps at SS (signoff-7); the ECO hold session mends them.
+- Port skew: 57.7 ps against 47.1 ps, 8 of 404 port registers (signoff-7;
+  route-4 passed at 45.5 ps). The ungated control registers arrive 58 to
+  70 ps after the mean; the cause is not traced yet.
 - The record check holds route-3's figures until a whole run with
   `--record` renews them.
-- Three mutant survivors whose change shows neither at the ports nor at the
-  SRAM pins (`runs/function-2.rst`).
-- Design review rows W1 and W2: two faults of the register file's window
-  read, found by reading the RTL, with no test yet (not a sign-off item).
+- Two mutant survivors whose change shows neither at the ports nor at the
+  SRAM pins (`runs/function-3.rst`).
 - The static drop is judged with every M7 strap fed along its length; the
   chip's landing pattern on the straps has not been modelled (integration
   notes, Not checked).
+- Release 1.0 is not made: no `make signoff` of a clean checkout has
+  finished.
 
 The design is flat, and its SDC sets no clock-path transition limit.
 
