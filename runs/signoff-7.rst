@@ -38,7 +38,26 @@ registers reached from a data port through at most four buffers, read
 ``scripts/clock_report.tcl`` on the final database and its SPEF puts the
 registers' arrivals at SS between 394.7 and 529.4 ps (route-4's: 424 and
 518 ps), so the mend made the early end earlier and the late end later,
-while the mean stayed. The cause has not been traced to a net yet.
+while the mean stayed.
+
+The late registers hang on the register-file clock's tree (``clk_regs``).
+The clock paths of three of them, walked from the pin to the root with
+placement parasitics at SS on route-6's and route-7's routed databases
+(a probe, not kept), part at ``clkbuf_0_clk_regs``::
+
+    route-6  clkbuf_0_clk_regs  (110.3 124.5) fanout  5  489.9 ps
+             clkbuf_2_1_0_clk_regs (94.6 138.2) fanout 17  540.8 ps  u_regs.cfg_k[0] 567.7 ps
+    route-7  clkbuf_0_clk_regs  (110.3 124.5) fanout 12  495.5 ps
+             clkbuf_2_1_0_clk_regs (64.9 158.5) fanout 16  620.4 ps  u_regs.cfg_k[0] 623.6 ps
+
+The tree stage's mend moved the register-file clock's leaf buffers to the
+middle of their sinks, up to 50 um from ``clkbuf_0_clk_regs``, and gave
+that net 7 more copies, so the wire above each leaf buffer became long
+(+80 ps at that buffer, +56 ps at ``cfg_k[0]``). The mend weighs only the
+distance from a buffer to its sinks, not the wire from its driver. The fix
+is for the mend to leave a buffer within reach of its driver (or to add a
+buffer level on that wire), and the register-file clock's sinks, which
+spread over about 100 um, to be clustered before the tree is built.
 
 Figures
 -------

@@ -117,8 +117,10 @@ Open (each in `signoff/pending` with its figure, unless said):
 - Hold: -11.8 ps at FF, 29 endpoints in the func mode and 40 in the shift
   mode, -4.6 ps at SS (signoff-7); the ECO hold session mends them.
 - Port skew: 57.7 ps against 47.1 ps, 8 of 404 port registers (signoff-7;
-  route-4 passed at 45.5 ps). The ungated control registers arrive 58 to
-  70 ps after the mean; the cause is not traced yet.
+  route-4 passed at 45.5 ps). The register-file clock's registers arrive
+  58 to 70 ps after the mean, because the tree stage's leaf-net mend moved
+  that tree's leaf buffers up to 50 um from their driver (signoff-7, Port
+  skew). The mend is to keep each buffer within reach of its driver.
 - The record check holds route-3's figures until a whole run with
   `--record` renews them.
 - Two mutant survivors whose change shows neither at the ports nor at the
