@@ -126,7 +126,7 @@ routed again. Both need more freedom than the changed nets: either the
 nets whose guides cross a marker's gcells, or one detailed route of the
 whole design from the guides after all the ECO sessions have made their
 edits, which took about 100 minutes at 8 threads here and always ended with
-no marker. The second is the one with evidence behind it. 
+no marker. The second is the one with evidence behind it.
 
 Port skew comes from the mend itself (``runs/signoff-7.rst``, Port skew):
 it moved the register-file clock's leaf buffers up to 50 um from their
