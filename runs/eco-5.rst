@@ -59,7 +59,9 @@ The session now keeps a site free on each side of every new cell in the
 legalizer (86 of the 92 cells moved, at most 0.7 um, in a legalizer trial on
 the same repair), and a retry that leaves markers on the same nets as the
 one before ends the session with its edits dropped. Neither change has been
-through a route on this database; the flow's run route-7 is the first.
+through a route on this database. In route-7 the setup session with the
+free site met the same DRT-1231 and 129 markers as without it
+(``runs/route-7.rst``).
 
 Times
 -----

@@ -89,6 +89,10 @@ the new buffer splits, and 2 shorts against VDD on M3::
 The count stood at 129 from the second pass to the eighth. The free site
 did not help, so the pin's access is not blocked by the new buffer's
 outline. The third route was stopped, about 35 minutes into the session.
+The same session with the router's passes unbounded (a copy of
+``flow/eco.tcl`` in a folder of its own, 6 threads, beside signoff-7) met
+the same DRT-1231, and its second route read 302 markers after its first
+pass; it was stopped there, 65 minutes in, without a result.
 
 Finish without the ECO timing sessions
 --------------------------------------
