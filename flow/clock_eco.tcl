@@ -37,14 +37,10 @@ proc slow_clock_nets {target} {
   return $nets
 }
 
-# Leaf nets that the tree left wide or far: every sink a register, and the
-# sinks spread over more than `span` um or the group nearest the buffer more
-# than `far` um from it (Manhattan), by net, with the reason.
-proc wide_leaf_nets {span far} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set chosen [dict create]
-  foreach net [$block getNets] {
+# Clock nets driven by a plain buffer, as net and buffer pairs
+proc buffered_clock_nets {} {
+  set pairs {}
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
@@ -53,9 +49,20 @@ proc wide_leaf_nets {span far} {
       continue
     }
     set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-      continue
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      lappend pairs $net $buffer
     }
+  }
+  return $pairs
+}
+
+# Leaf nets that the tree left wide or far: every sink a register, and the
+# sinks spread over more than `span` um or the group nearest the buffer more
+# than `far` um from it (Manhattan), by net, with the reason.
+proc wide_leaf_nets {span far} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set chosen [dict create]
+  foreach {net buffer} [buffered_clock_nets] {
     set sinks {}
     set leaf 1
     foreach iterm [$net getITerms] {
@@ -92,21 +99,9 @@ proc wide_leaf_nets {span far} {
 # registers (`span` um across) more than `far` um from the buffer, by net,
 # with the reason.
 proc far_mixed_nets {span far} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set chosen [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-      continue
-    }
+  foreach {net buffer} [buffered_clock_nets] {
     set registers {}
     set others 0
     foreach iterm [$net getITerms] {
@@ -149,9 +144,7 @@ proc sink_groups {iterms span} {
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lassign [inst_centre [$iterm getInst]] x y
     }
     lappend groups [list [list $iterm] $x $y $x $y]
   }
@@ -193,9 +186,9 @@ proc group_centroid {group} {
   set sy 0
   set iterms [lindex $group 0]
   foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
-    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+    lassign [inst_centre [$iterm getInst]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
   }
   return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
 }
@@ -289,9 +282,16 @@ proc mend_clock_nets {nets span {keep 0} {far 0}} {
         continue
       }
       incr copies
+      # A second mend of a mended net (tree stage, then ECO) would meet the
+      # first one's names, and dbNet_create returns NULL on a taken name.
       set name [$buffer getName]_eco_$i
+      set net_name [$net getName]_eco_$i
+      for {set retry 1} {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {incr retry} {
+        set name [$buffer getName]_eco_${i}_$retry
+        set net_name [$net getName]_eco_${i}_$retry
+      }
       set copy [odb::dbInst_create $block $master $name]
-      set copy_net [odb::dbNet_create $block [$net getName]_eco_$i]
+      set copy_net [odb::dbNet_create $block $net_name]
       $copy_net setSigType CLOCK
       if {[$net getNonDefaultRule] ne "NULL"} {
         $copy_net setNonDefaultRule [$net getNonDefaultRule]

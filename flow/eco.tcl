@@ -212,10 +212,9 @@ foreach net [$block getNets] {
 # and not the whole set again. A marker between a new route and a kept wire
 # clears once the kept net may move too. A retry that leaves the markers on
 # the same nets ends the session, since the next one did the same (eco-5).
-# A pin that the router finds
-# without an access point (DRT-1231) has its net's wire taken up and its
-# guides back, and the route is run again. Each route's marker report is
-# kept.
+# A pin that the router finds without an access point (DRT-1231) has its
+# net's wire taken up and its guides back, and the route is run again. Each
+# route's marker report is kept.
 set route_passes 8
 proc marker_nets {report} {
   set markers 0
