@@ -184,9 +184,9 @@ and side by side with those the flow through placement, the floorplan check,
 `signoff run --early` on the placed database and the `placement`, `macros`
 and `grid` checks on it. Runs of `.ci/run` from a clean clone with an empty
 HOME passed in 17.8 minutes at commit a28dde4, in 22.0 minutes at commit
-fe1d3c3 in 22.0 minutes (1,320 s, `SIGNOFF_CORES=6`) at commit 585c0f3, each on
-15 cores shared with a place-and-route run, and in 17.6 minutes (1,058 s)
-at commit 5dd6885 on an otherwise idle machine.
+fe1d3c3 and in 22.0 minutes (1,320 s, `SIGNOFF_CORES=6`) at commit 585c0f3,
+each on 15 cores shared with a place-and-route run, and in 17.6 minutes
+(1,058 s) at commit 5dd6885 on an otherwise idle machine.
 
 ## Layout of the repository
 
