@@ -122,6 +122,119 @@ set balance_target [lindex $arrivals [expr {[llength $arrivals] * 3 / 4}]]
 utl::report [format "Balance: %d registers from %.1f to %.1f ps at ss, target %.1f ps" \
   [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $balance_target]
 
+# Delay chains above late branches
+# The tree builder balances its branches with chains of delay buffers
+# (delaybuf_*), and the leaf-net mend in cts.tcl then lengthens the wires
+# of the branches that it mends. The ungated control registers (register
+# file, sequencer, capture's bank control) sit below such a chain, and
+# after the mend they came 57 to 70 ps after the registers' mean (route-7:
+# port skew 57.7 ps at sign-off, against 47). A branch whose registers'
+# mean arrival is late against the target therefore loses buffers from the
+# chain above it, from the nearest up, as many as the measured delay of
+# the buffers taken keeps within its lateness against the mean of all
+# registers, which is what the port-skew limit is read against. Only buffers that are the
+# sole load of their own output net go, so that no other branch moves.
+proc delay_chain_above {input} {
+  set chain {}
+  set net [$input getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![string match delaybuf_* [$buffer getName]]} {
+      break
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+    lappend chain $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $chain
+}
+proc late_branch_registers {inst} {
+  if {[is_gate $inst]} {
+    return [branch_registers $inst]
+  }
+  lassign [branch_loads [[$inst findITerm Y] getNet]] registers children
+  foreach child $children {
+    lappend registers {*}[branch_registers $child]
+  }
+  return $registers
+}
+# One branch a round, the latest first, since taking buffers above a branch
+# also moves the branches below it.
+proc late_chain_trim {} {
+  set best {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match delaybuf_* [$inst getName]] || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+    if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set chain [delay_chain_above $input]
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set registers [late_branch_registers $inst]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set late [expr {[mean_arrival $registers] - $::trim_target}]
+    if {$best ne {} && $late <= [lindex $best 3]} {
+      continue
+    }
+    set at_input [pin_arrival $input]
+    set count 0
+    set saved 0.0
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      set above [pin_arrival [[lindex $chain $index] findITerm A]]
+      if {$at_input - $above > $late} {
+        break
+      }
+      set count [expr {$index + 1}]
+      set saved [expr {$at_input - $above}]
+    }
+    if {$count > 0} {
+      set best [list $inst $input [lrange $chain 0 [expr {$count - 1}]] $late $saved $registers]
+    }
+  }
+  return $best
+}
+set trim_target [mean_arrival $all_registers]
+utl::report [format "Balance: registers' mean %.1f ps at ss" $trim_target]
+set trimmed 0
+for {set round 0} {$round < 50} {incr round} {
+  set trim [late_chain_trim]
+  if {$trim eq {}} {
+    break
+  }
+  lassign $trim inst input removed late saved registers
+  set above [[[lindex $removed end] findITerm A] getNet]
+  $input disconnect
+  foreach buffer $removed {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  $input connect $above
+  estimate_parasitics -placement
+  incr trimmed [llength $removed]
+  utl::report [format "Balance: %s, %d registers %.1f ps late, %d delay buffers taken from the chain above (%.1f ps), now %.1f ps late" \
+    [$inst getName] [llength $registers] $late [llength $removed] $saved [expr {[mean_arrival $registers] - $trim_target}]]
+}
+utl::report "Balance: $trimmed delay buffers taken above late branches"
+
 # Gates nearer the root are set first. A gate's delay is the smallest that
 # any group below it still needs (its own registers, or the whole branch of
 # a nested gate), rounded down, so that no group passes the target and each
