@@ -509,54 +509,66 @@ From                     Check                       99th pct.    Margin
 tree, placement wires    hold at ff                  8.5 ps       9 ps
 global routes            hold at ff                  9.6 ps       10 ps
 global routes            setup at ss                 10.2 ps      10 ps
-flow's extraction        hold at ff, against         0.1 ps       3 ps
+flow's extraction        hold at ff, against         0.1 ps       8 ps
                          sign-off (route-4's worst)
-flow's extraction        setup at ss, against        none         0 ps
+flow's extraction        setup at ss, against        none         5 ps
                          sign-off
 =======================  ==========================  ===========  ========
 
-The last two rows set the ECO stage's margins, from the worst pin of
-route-4, where the ECO session's own extraction read -11.4 ps of hold at ff
-and signoff-4 read -11.3 ps, and +0.9 ps of setup where signoff-4 read
-+4.3 ps. The hold margin keeps 3 ps for that pin's 0.1 ps and for pins
-that route-4 did not measure. It was 9 ps, from route-3, whose extraction
-then read 3.9 ps of hold at ff where sign-off read -4.4 ps; with it the hold
-session took about 270 buffers and rerouted 6,884 nets, and its route did
-not converge (run route-6).
+The last two rows set the ECO stage's margins. On route-4's worst pin the
+ECO session's own extraction read -11.4 ps of hold at ff where signoff-4
+read -11.3 ps, and +0.9 ps of setup where signoff-4 read +4.3 ps, so the
+extraction itself needs little. The margins are for the ECO stage's route
+of every net, which moves each path's wires after the sessions have timed
+them (see ECO stage below). The earlier hold margin of 9 ps, from route-3,
+whose extraction then read 3.9 ps of hold at ff where sign-off read
+-4.4 ps, took about 270 buffers with routes of the changed nets alone, and
+that route did not converge (run route-6).
 
 
 ECO stage
 ~~~~~~~~~
 
-The ECO stage (``flow/eco.tcl``) mends the routed database without routing
-it again. Each session loads one corner and one mode and reads the layout's
-own extraction, which ``flow/extract.tcl`` writes in a session of its own,
-since extraction in the same session dropped the detailed router's patches
-and the router then met 2.6 million markers (``eco-trial-2``). A session
-that finds nothing to mend passes the database on as it came. One that
-edits starts the global router in incremental mode, makes its edits, locks
-every cell it left alone around the legalizer, which keeps a site free on
-each side of every new cell, takes up the wires of the nets of new or moved
-cells and of the nets whose pins changed, and routes those nets alone: the
-other nets lose their guides for that route and get them back before the
-database is written. The router stops after eight passes. A marker that it
-leaves has the nets that it names routed again alone, with every other wire
-kept, and a pin without an access point (DRT-1231) has its net routed
-again. A session takes up to six routes, and one whose retry leaves its
-markers on the same nets, or that runs out of routes, drops its edits, so
-that the miss stays in view for sign-off. The taken-up nets were once
-widened to every cell within 1 um of a new one, but those neighbours came
-back with markers that no retry cleared (run eco-5).
+The ECO stage mends the routed database in two steps. First come the timing
+sessions (``flow/eco.tcl``), each with one corner and one mode loaded. Each
+reads the routed layout's own extraction, which ``flow/extract.tcl`` writes
+in a session of its own, since extraction in the same session dropped the
+detailed router's patches and the router then met 2.6 million markers
+(``eco-trial-2``). A session that finds nothing to mend passes the database
+on as it came. One that edits starts the global router in incremental mode,
+makes its edits, locks every cell it left alone around the legalizer, which
+keeps a site free on each side of every new cell, takes up the wires of the
+nets of new or moved cells and of the nets whose pins changed, and ends the
+incremental global route, which gives those nets guides. It routes nothing
+in detail. Every session reads the one extraction of the routed layout, so
+a net that an earlier session changed is timed on its stale entry, or on
+its pins' load alone if it is new; the resizer estimates the nets that it
+changes itself.
+
+Then the route session (``flow/eco_route.tcl``) takes up every wire and
+routes the whole design again from the guides, as the route stage did: the
+changed nets on their new guides, every other net on the guides that the
+route stage followed to no marker. A database that no session changed
+passes through. Routes of the changed nets alone, around the kept wires,
+met pins without an access point (DRT-1231) and markers that no retry
+cleared (runs eco-4, eco-5 and route-7's setup session), while the route
+stage's full route has ended without a marker on every run since route-3.
+The new route moves every net's wires, so the sessions aim above zero: 8 ps
+of hold and 5 ps of setup, for what such a route may move a short and a
+long path. The stage's record gives the change that it measured.
 
 The sessions, in order:
 
 ==============  ===========  ==================================================
 Session         Corner       What it mends
 ==============  ===========  ==================================================
-setup           ss           slew and load limits (repair_design), then setup
-hold            ff           hold in the func mode, 3 ps margin
-hold, shift     ff           hold in the shift mode, 3 ps margin
-hold            ss           hold at ss, 3 ps margin
+setup           ss           slew and load limits (repair_design), then setup,
+                             5 ps margin
+hold            ff           hold in the func mode, 8 ps margin
+hold, shift     ff           hold in the shift mode, 8 ps margin
+hold            ss           hold at ss, 8 ps margin
+route           none         every net again, from the guides
+                             (``flow/eco_route.tcl``)
 stack cuts      none         the end cuts of the rail stacks' V1 rows that stand
                              within the deck's 30 nm corner rule (V1.S.3) of
                              another V1 (``flow/stack_cuts.tcl``)
@@ -593,11 +605,33 @@ lag SRAMs were clocked from buffers 45 um away. Every leaf net whose sinks
 spread over 20 um or whose buffer stands over 10 um from them is mended (85
 nets, 53 copies in route-7). A net that also feeds buffers of the tree keeps
 its buffer in place, so that the subtrees below keep their arrivals, and
-only a group of its registers more than 30 um away gets a copy (1 net).
-Mending such nets like leaf nets moved the result FIFO's port registers to
-41.5 ps from the mean (run cts-3). In route-7 no clock pin was over 60 ps at
-TT at the global route (the slowest 42.0 ps, against 58 pins over in
-route-6), and the port registers stood within 14.1 ps of the mean at ss.
+each group of its registers gets a copy, which puts them as many buffers
+from the root as the registers on the leaf nets beside them. Mending such
+nets like leaf nets moved the result FIFO's port registers to 41.5 ps from
+the mean (run cts-3). route-7 gave copies only to groups over 30 um away,
+and route-8's first tree then left one register 22 um from its buffer, on a net
+with ten buffer loads, at 63 ps of clock slew at TT. In route-7 no clock pin
+was over 60 ps at TT at the global route (the slowest 42.0 ps, against 58
+pins over in route-6).
+
+The mend lengthens the wires of the branches that it mends, after the tree
+builder has balanced its branches with chains of delay buffers. The ungated
+control registers (register file, sequencer, capture's bank control, the
+reset synchronizers) hang on such a branch, whose leaf buffers the mend
+moved up to 50 um from their driver, and in route-7 they came 58 to 70 ps
+after the registers' mean at sign-off (port skew 57.7 ps against 47). The
+balance step (``flow/clock_balance.tcl``) therefore first takes buffers from
+the delay chain above any branch whose registers' mean arrival is late
+against the mean of all registers: the latest branch first, one branch a
+round, as many buffers as their measured delay keeps within its lateness,
+and only buffers that are the sole load of their output net, so that no
+other branch moves. In route-8 it took two buffers above that branch (48
+registers, 70.3 ps after the mean at ss on placement wires, then 23.5 ps),
+and one each above three other branches (capture's second clock gate, a
+leaf of 83 registers, an AXI clock gate), which came 28.6 to 50.8 ps late.
+The register file's ``cfg_k[0]`` then stood 24 ps after the mean of all
+registers, against 92 ps in route-7's tree, and no clock pin was over 55 ps
+at TT (the slowest 34.9 ps).
 
 Record time
 ~~~~~~~~~~~

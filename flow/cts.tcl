@@ -75,16 +75,19 @@ estimate_parasitics -placement
 # buffer moves to the nearest group and each other group gets a copy fed
 # from the same net, so every register keeps its number of buffers from the
 # root. A net that also feeds buffers of the tree keeps its buffer, so that
-# the subtrees below it keep their arrivals, and only a group of its
-# registers more than 30 um away (one and a half cluster diameters) gets a
-# copy: mending those nets like leaf nets moved the result FIFO's port
-# registers 41.5 ps from the registers' mean (cts-3, trial C).
+# the subtrees below it keep their arrivals, and each group of its
+# registers gets a copy, which puts them as many buffers from the root as
+# the registers of the leaf nets beside them: mending those nets like leaf
+# nets moved the result FIFO's port registers 41.5 ps from the registers'
+# mean (cts-3, trial C), and copies only for groups over 30 um away left a
+# register 22 um from its buffer, on a net with ten buffer loads, at 63 ps
+# of clock slew at TT (route-8's first tree stage).
 source $flow_dir/clock_eco.tcl
 set wide_nets [wide_leaf_nets 20 10]
-set mixed_nets [far_mixed_nets 20 30]
+set mixed_nets [far_mixed_nets 20 0]
 utl::report "CTS: [dict size $wide_nets] leaf nets and [dict size $mixed_nets] mixed nets to mend"
 mend_clock_nets $wide_nets 20
-mend_clock_nets $mixed_nets 20 1 30
+mend_clock_nets $mixed_nets 20 1 0
 legalize
 estimate_parasitics -placement
 
