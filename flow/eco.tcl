@@ -1,5 +1,12 @@
 # Timing ECO of mpie on the routed database, one corner and one mode a session:
 # clock pin slew (STEP=clock), setup and slew (setup), or hold (hold)
+#
+# A session edits and places cells and gives the changed nets new guides by
+# incremental global routing, and routes nothing in detail: the stage's
+# route session (flow/eco_route.tcl) routes the whole design from the
+# guides once every session is done. Routed after each session, only the
+# changed nets, the edits met a pin without an access point (DRT-1231) and
+# markers that no retry cleared (eco-5, route-7's setup session).
 
 set flow_dir [file dirname [file normalize [info script]]]
 set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
@@ -20,10 +27,13 @@ set block [ord::get_db_block]
 set name [file rootname [file tail $::env(TO)]]_${step}_${mode}_$corner
 
 # extracted wires
-# The parasitics come from a session of their own (flow/extract.tcl),
-# because extraction drops the detailed router's patches from the database,
-# and the router then met 2.6 million markers on the untouched wires.
-read_spef $run_dir/$::env(FROM).spef
+# The parasitics come from a session of their own (flow/extract.tcl) on the
+# routed database, because extraction drops the detailed router's patches
+# from the database. Every session reads that one extraction (SPEF): the
+# nets that an earlier session changed have no wires, so their entries are
+# stale, or missing for new nets, which then count their pins' load alone.
+# The resizer estimates the nets that it changes itself from placement.
+read_spef $::env(SPEF)
 
 proc worst {} {
   return [expr {$::step eq "hold" ? [sta::worst_slack -min] : [sta::worst_slack -max]}]
@@ -48,11 +58,9 @@ if {$step eq "clock"} {
 }
 
 # Nothing to mend
-# The database and its parasitics go on unchanged, so a clean layout passes
-# through.
+# The database goes on unchanged, so a clean layout passes through.
 if {$clean} {
   write_db $run_dir/$::env(TO).odb
-  file copy -force $run_dir/$::env(FROM).spef $run_dir/$::env(TO).spef
   exit
 }
 
@@ -77,8 +85,9 @@ foreach net [$block getNets] {
 # repair
 # The global router starts in incremental mode on the routed database, so
 # that the resizer's changes mark their nets and every other net keeps its
-# wires. A full global route would give every net new guides, which the
-# detailed router then met with 2.2 million markers (eco-trial-1).
+# guides, which the route stage's detailed route followed to no marker. A
+# full global route would give every net new guides, which the detailed
+# router then met with 2.2 million markers (eco-trial-1).
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
@@ -126,12 +135,10 @@ foreach inst $locked {
 global_connect
 
 # nets to route again
-# Nets of new or moved cells and nets whose pins changed lose their wires.
-# The nets of their neighbours keep theirs: taken up as well (every cell
-# within 1 um), they came back with markers between two pins of one
-# untouched cell that no later route cleared (eco-5). A neighbour's pin that
-# a new cell leaves without an access point stops the router (DRT-1231), and
-# its net is then routed again.
+# Nets of new or moved cells and nets whose pins changed lose their wires,
+# and the incremental global route gives them guides. They are routed in
+# detail with every other net in the stage's route session
+# (flow/eco_route.tcl), once every session's edits are made.
 set moved {}
 foreach inst [$block getInsts] {
   set inst_name [$inst getName]
@@ -163,148 +170,14 @@ foreach net $changed {
 }
 utl::report "ECO $name: [llength $moved] new or moved cells, [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion.rpt
-
-# Guides only for the nets to route
-# The database keeps every net's guides, and the incremental router adds
-# new ones for nets in congested regions too. With those the detailed router
-# takes the whole design for unrouted and met a million markers in its first
-# pass on route-3's database; with guides for the changed nets alone it
-# routes those and leaves every other wire as it is. The guides taken away
-# are kept aside, for a net that has to be routed again and for the next
-# session.
-set saved_guides [dict create]
-set with_guides [dict create]
-proc hold_wires {net} {
-  if {![dict exists $::saved_guides $net]} {
-    dict set ::saved_guides $net [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox]}]
-  }
-  $net clearGuides
-  dict unset ::with_guides $net
-}
-proc free_net {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  if {[llength [$net getGuides]] == 0 && [dict exists $::saved_guides $net]} {
-    foreach guide [dict get $::saved_guides $net] {
-      odb::dbGuide_create $net {*}$guide 0
-    }
-  }
-  dict set ::with_guides $net 1
-}
+set unguided {}
 foreach net $changed {
-  dict set with_guides $net 1
-}
-foreach net [$block getNets] {
-  if {![dict exists $with_guides $net]} {
-    hold_wires $net
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
   }
 }
-
-# detailed route
-# The router's own passes are bounded: after eight the count no longer fell
-# (eco-4: 7,755, 452, 237, 47, 14, 13, 13, 7 and 7 markers), and later
-# passes on the same tiles made it worse (route-6: 14 at the 10th, 140 at
-# the 35th). Every net named in a marker that a route leaves is then routed
-# again, with the guides that it had, while every other net keeps the wires
-# just made and loses its guides, so that a retry routes a handful of nets
-# and not the whole set again. A marker between a new route and a kept wire
-# clears once the kept net may move too. A retry that leaves the markers on
-# the same nets ends the session, since the next one did the same (eco-5).
-# A pin that the router finds without an access point (DRT-1231) has its
-# net's wire taken up and its guides back, and the route is run again. Each
-# route's marker report is kept.
-set route_passes 8
-proc marker_nets {report} {
-  set markers 0
-  set nets [dict create]
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach line [split [read $channel] "\n"] {
-      if {[regexp {violation type} $line]} {
-        incr markers
-      }
-      foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$::block findNet $net_name]
-        if {$net eq "NULL"} {
-          set net [$::block findNet [string map {\\ {}} $net_name]]
-        }
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets $net 1
-        }
-      }
-    }
-    close $channel
-  }
-  return [list $markers [dict keys $nets]]
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] changed nets have no guides: [join [lrange $unguided 0 19] {, }]"
 }
-for {set attempt 1} {$attempt <= 6} {incr attempt} {
-  set drc_report $report_dir/${name}_drc_$attempt.rpt
-  file delete $drc_report
-  utl::report "ECO $name: route $attempt of [dict size $with_guides] nets"
-  if {[catch {detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $route_passes} message]} {
-    set pin_name ""
-    if {[info exists ::env(LOG)] && [file exists $::env(LOG)]} {
-      set channel [open $::env(LOG)]
-      regexp {.*Pin (\S+) does not have access point} [read $channel] -> pin_name
-      close $channel
-    }
-    set pins [get_pins -quiet $pin_name]
-    if {![regexp {DRT-1231} $message] || [llength $pins] == 0} {
-      error "eco: detailed route failed: $message"
-    }
-    set net [[sta::sta_to_db_pin $pins] getNet]
-    utl::report "ECO $name: $pin_name has no access point, net [$net getName] is routed again"
-    free_net $net
-    continue
-  }
-  lassign [marker_nets $drc_report] markers nets
-  utl::report "ECO $name: route $attempt left $markers markers on [llength $nets] nets (see $drc_report)"
-  if {$markers == 0} {
-    break
-  }
-  set marker_names [lsort [lmap net $nets {$net getName}]]
-  set repeated [expr {[info exists last_names] && $marker_names eq $last_names}]
-  set last_names $marker_names
-  if {[llength $nets] == 0 || $repeated || $attempt == 6} {
-    # An edit that cannot be routed clean is dropped, and the database goes
-    # on as it came, so that the miss stays in view for sign-off.
-    utl::warn FLW 1 "ECO $name: $markers markers remain after the detailed route, the edits are dropped (see $drc_report)"
-    file copy -force $run_dir/$::env(FROM).odb $run_dir/$::env(TO).odb
-    file copy -force $run_dir/$::env(FROM).spef $run_dir/$::env(TO).spef
-    exit
-  }
-  foreach net [dict keys $with_guides] {
-    if {$net ni $nets} {
-      hold_wires $net
-    }
-  }
-  foreach net $nets {
-    free_net $net
-  }
-}
-if {![design_is_routed]} {
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unrouted "[$net getName] ([llength [$net getGuides]] guides)"
-    }
-  }
-  error "eco: [llength $unrouted] nets are not routed: [join [lrange $unrouted 0 19] {, }]"
-}
-
-# Every net gets its guides back, so that a later session can route any of
-# them again. route-4's hold session read the database of the setup session
-# without them, and 6,334 of the nets whose wires it took up stayed
-# unrouted.
-dict for {net guides} $saved_guides {
-  if {[llength [$net getGuides]] == 0} {
-    foreach guide $guides {
-      odb::dbGuide_create $net {*}$guide 0
-    }
-  }
-}
-
 report_design_area
 write_db $run_dir/$::env(TO).odb

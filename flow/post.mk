@@ -4,9 +4,9 @@
 # like those of flow/pnr.mk, so a stage runs again exactly when something
 # upstream changed.
 
-OPENROAD_ROUTE := openroad -no_init -exit -threads 8
-# The ECO sessions run alone, and their detailed routes take every region
-# of the die however few nets they route, so they get 14 threads.
+OPENROAD_ROUTE := openroad -no_init -exit -threads 14
+# The ECO sessions run alone, and the route session routes the whole
+# design, so they get 14 threads.
 OPENROAD_ECO := openroad -no_init -exit -threads 14
 VIEWS_DIR := $(PNR_DIR)/views
 POST_STAMPS := cts grt route eco finish views
@@ -96,28 +96,33 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 
 # ECO
 # The routed database is checked on extracted wires, one corner and mode a
-# session, and each session that finds a miss repairs it with incremental
-# global routing and routes the changed nets. A session with nothing to mend
-# passes the database on unchanged. eco.tcl also has a clock session
-# (STEP=clock, flow/clock_eco.tcl), which mended every clock pin over 60 ps
-# at TT on route-4 but moved 1,694 register arrivals by more than 2 ps, up
-# to 24 ps later on capture and register-file flops (runs/eco-3.rst), so
-# the stage leaves it out. The hold margin covers what the session's own
-# extraction misses against sign-off: on route-4's routes it read -11.4 ps
-# at the worst hold pin where signoff-4 read -11.3 ps, and setup read
-# +0.9 ps where sign-off read +4.3 ps. The 9 ps that route-3 lost with the
-# earlier extraction put 270 buffers on 6,884 nets, whose route did not
-# converge (route-6). The last session edits only the grid's vias
-# (flow/stack_cuts.tcl), after every route.
-eco = if [ ! -f $(PNR_DIR)/$(4).spef ]; then \
-    $(call timed,FROM=$(4) RUN_DIR=$(PNR_DIR) $(OPENROAD) flow/extract.tcl,$(PNR_LOGS)/$(4)_extract.log); \
-  fi; \
-  $(call timed,STEP=$(1) CORNER=$(2) MARGIN=$(3) FROM=$(4) TO=$(5) $(6) RUN_DIR=$(PNR_DIR) \
-  LOG=$(PNR_LOGS)/$(5)_$(1)_$(2).log $(OPENROAD_ECO) flow/eco.tcl,$(PNR_LOGS)/$(5)_$(1)_$(2).log)
-ECO_INPUTS := flow/eco.tcl flow/clock_eco.tcl flow/stack_cuts.tcl scripts/cell_cuts.py flow/extract.tcl flow/legalize.tcl flow/corner.tcl \
-  constraints/mpie_func.sdc constraints/mpie_shift.sdc
-ECO_HOLD_MARGIN := 3
-ECO_SETUP_MARGIN := 0
+# session, and each session that finds a miss edits and places cells and
+# gives the changed nets guides by incremental global routing, without
+# routing them (flow/eco.tcl). A session with nothing to mend passes the
+# database on unchanged. Every session reads the one extraction of the
+# routed database. The route session (flow/eco_route.tcl) then routes the
+# whole design again from the guides, as the route stage did, since routes
+# of the changed nets alone met pins without an access point and markers
+# that no retry cleared (eco-5); it passes an unchanged database through.
+# eco.tcl also has a clock session (STEP=clock, flow/clock_eco.tcl), which
+# mended every clock pin over 60 ps at TT on route-4 but moved 1,694
+# register arrivals by more than 2 ps, up to 24 ps later on capture and
+# register-file flops (runs/eco-3.rst), so the stage leaves it out.
+#
+# Margins: the sessions' own extraction read route-4's worst hold pin at
+# -11.4 ps where signoff-4 read -11.3 ps, and setup at +0.9 ps where
+# sign-off read +4.3 ps. The new route of every net moves each path's wires
+# as well, so the sessions aim above zero by what such a route may move a
+# short path (hold, 8 ps) and a long one (setup, 5 ps); the stage's record
+# gives the measured change. The last session edits only the grid's vias
+# (flow/stack_cuts.tcl), after the route.
+ROUTE_SPEF := $(PNR_DIR)/5_3_route.spef
+eco = $(call timed,STEP=$(1) CORNER=$(2) MARGIN=$(3) FROM=$(4) TO=$(5) $(6) SPEF=$(ROUTE_SPEF) RUN_DIR=$(PNR_DIR) \
+  $(OPENROAD_ECO) flow/eco.tcl,$(PNR_LOGS)/$(5)_$(1)_$(2).log)
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/stack_cuts.tcl scripts/cell_cuts.py flow/extract.tcl \
+  flow/legalize.tcl flow/corner.tcl constraints/mpie_func.sdc constraints/mpie_shift.sdc
+ECO_HOLD_MARGIN := 8
+ECO_SETUP_MARGIN := 5
 ECO_KEY := $(call content_key,$(ECO_INPUTS),$(ROUTE_KEY) $(STACK_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 ECO_STAMP := $(PNR_DIR)/.stamp-eco-$(ECO_KEY)
 
@@ -126,11 +131,13 @@ eco: $(ECO_STAMP)
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	$(call post_clear,4)
 	rm -f $(PNR_DIR)/5_3_route.spef $(PNR_DIR)/5_4_eco*.spef
+	$(call timed,FROM=5_3_route RUN_DIR=$(PNR_DIR) $(OPENROAD) flow/extract.tcl,$(PNR_LOGS)/5_3_route_extract.log)
 	$(call eco,setup,ss,$(ECO_SETUP_MARGIN),5_3_route,5_4_eco_setup)
 	$(call eco,hold,ff,$(ECO_HOLD_MARGIN),5_4_eco_setup,5_4_eco_hold)
 	$(call eco,hold,ff,$(ECO_HOLD_MARGIN),5_4_eco_hold,5_4_eco_scan,$(SHIFT))
 	$(call eco,hold,ss,$(ECO_HOLD_MARGIN),5_4_eco_scan,5_4_eco_late)
-	$(call timed,FROM=5_4_eco_late TO=5_4_eco RUN_DIR=$(PNR_DIR) $(OPENROAD) flow/stack_cuts.tcl,$(PNR_LOGS)/5_4_eco_cuts.log)
+	$(call timed,FROM=5_4_eco_late TO=5_4_eco_routed RUN_DIR=$(PNR_DIR) $(OPENROAD_ECO) flow/eco_route.tcl,$(PNR_LOGS)/5_4_eco_route.log)
+	$(call timed,FROM=5_4_eco_routed TO=5_4_eco RUN_DIR=$(PNR_DIR) $(OPENROAD) flow/stack_cuts.tcl,$(PNR_LOGS)/5_4_eco_cuts.log)
 	touch $@
 
 # Finish
