@@ -36,6 +36,7 @@ eco-5         56449da         ECO hold trial  n/a       n/a        -11.4   n/a  
 route-7       56449da         sign-off        -4.0      -5.5       -11.8   0            0      8,375      ``route-7.rst``
 function-3    74cd5b0         RTL checks      n/a       n/a        n/a     n/a          n/a    n/a        ``function-3.rst``
 signoff-7     56449da         sign-off        -4.0      -5.5       -11.8   n/a          0      8,375      ``signoff-7.rst``
+eco-6         56449da         ECO on route-7  +13.5     0.0        +2.3    n/a          0      n/a        ``eco-6.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  =====  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -87,6 +88,12 @@ figure is the session's input, its DRC figure the markers that its last
 route left. route-7 is the tree with mended leaf nets, routed and finished
 by hand without the ECO stage's timing sessions; its figures are those of
 its whole sign-off run signoff-7, and its flow commit is deb2cd7.
+
+eco-6 ran the ECO stage as it is now (timing sessions that only edit, then
+one route of the whole design) by hand on route-7's routed database; its
+figures are a scratch timing script's on the result's extraction, one
+corner and mode a session, its hold figure the worst of SS, TT and FF, and
+its DRC figure the router's markers.
 
 The layout picture ``mpie_final.png`` is route-7's final database
 (signoff-7), and ``route-7_congestion.png`` the congestion map of route-7's

@@ -6,8 +6,8 @@ then 129 markers that no retry cleared, because each session routed its
 changed nets alone around the kept wires (``route-7.rst``, ``eco-5.rst``).
 This trial ran the stage as ``flow/eco.tcl`` and ``flow/eco_route.tcl`` now
 make it, by hand at 10 threads in a folder of its own, on route-7's routed
-database and its extraction (flow of the working tree before commit
-"ECO: every session edits, one route of the whole design"; RTL 56449da).
+database and its extraction (``flow/eco.tcl`` and ``flow/eco_route.tcl`` of
+commit 0e7a2c9; RTL 56449da).
 The four timing sessions edit, place and give the changed nets guides by
 incremental global routing, and route nothing; the route session then takes
 up every wire and routes the whole design from the guides. The margins were
@@ -31,7 +31,10 @@ route              505 changed nets, wires   0 markers after pass 8, 0
                    up                        (route-7: 556,151 um)
 =================  ========================  ==================================
 
-The sessions took 557 s in all and the route 4,188 s (66 minutes of
+The sessions after the first read the nets that the setup session changed
+from the routed extraction, whose entries no longer match their pins: the
+reader warned 38 times (STA-1651, pins of ``net6389`` that the new buffer
+took over) and timed those nets on what matched. The sessions took 557 s in all and the route 4,188 s (66 minutes of
 detailed routing at 10 threads; route-7's route stage took 95 minutes at
 8). The router's passes went 29,848, 6,477, 5,582 and so on to 5, 5 and 0
 markers, much as route-7's route stage did (29,726 at pass 0, 0 at pass 8).
