@@ -101,9 +101,10 @@ estimate_parasitics -placement
 # gets a pair of buffers: one beside the driver of a net of that part of its
 # own, which keeps the long wire to the SRAM off that net and off the
 # registers that it clocks, and one at the SRAM's clock pin, which sharpens
-# the edge at the end of the wire. The net is the one whose arrival, with
-# both buffers and the wire on M5, comes nearest to the registers' mean
-# arrival at ss. In route-1 the wire hung on the tap net itself, which made
+# the edge at the end of the wire; repeaters split the wire between them
+# (trunk repeaters, below). The net is the one whose arrival, with the
+# buffers and the wire on M5, comes nearest to the registers' mean arrival
+# at ss. In route-1 the wire hung on the tap net itself, which made
 # its registers late (port skew) and slow-edged (clock slew).
 proc ungated_tree_nets {net} {
   set nets [list $net]
@@ -123,12 +124,15 @@ foreach net [lrange [ungated_tree_nets [$block findNet clk]] 1 end] {
   lappend taps [list $net {*}[$driver getLocation] $arrival]
 }
 set target [mean_clock_arrival clk ss]
-# About 18 ps through the buffer at the tap, M5 at 19.3 ohm and 0.17 fF a um
-# into a buffer input of 1.8 fF, and about 27 ps through the buffer into an
-# SRAM clock pin, at ss
+# About 18 ps through the buffer at the tap and through each trunk repeater
+# (one every 60 um, see below), M5 at 19.3 ohm and 0.17 fF a um into a
+# buffer input of 1.8 fF on each segment, and about 27 ps through the
+# buffer into an SRAM clock pin, at ss
 proc tap_arrival {arrival distance} {
   set length [expr {$distance / double($::dbu)}]
-  return [expr {$arrival + 18.0 + 0.0193 * $length * (0.086 * $length + 1.8) + 27.0}]
+  set repeaters [expr {max(0, int(ceil($length / 60.0)) - 1)}]
+  set segment [expr {$length / ($repeaters + 1)}]
+  return [expr {$arrival + 18.0 * ($repeaters + 1) + ($repeaters + 1) * 0.0193 * $segment * (0.086 * $segment + 1.8) + 27.0}]
 }
 
 proc best_tap {x y target used} {
@@ -145,6 +149,58 @@ proc best_tap {x y target used} {
     }
   }
   return $best
+}
+
+# Trunk repeaters
+# The wire from the tap buffer to the SRAM's buffer runs 50 to 230 um, and
+# its delay, unbuffered, grows with the square of its length and does not
+# shrink at the fast corner as the cells of the tree do. Between two global
+# routes of route-8 the trunk of u_lag_0 (208 um) grew from 37.6 to 52.5 fF
+# and from 92 to 157 ps, which took 65 ps of hold from that SRAM's inputs
+# at ff. Each trunk therefore gets a buffer every 60 um along its path, x
+# first, so that no segment's route can move the arrival by more than a few
+# ps, and the trunk's delay is mostly cells, which follow the corner like
+# the register tree. The repeaters are laid again whenever the tap moves.
+set trunk_step 60.0
+proc build_trunk {entry} {
+  lassign $entry iterm tap_buffer x y
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [[$iterm getInst] getName]
+  set buffer [$block findInst ${name}_clock_buffer]
+  set input [$buffer findITerm A]
+  $input disconnect
+  for {set index 1} {[set old [$block findInst ${name}_clock_repeater_$index]] ne "NULL"} {incr index} {
+    set out [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $out
+  }
+  lassign [$tap_buffer getLocation] tx ty
+  lassign [$buffer getLocation] bx by
+  set dx [expr {$bx - $tx}]
+  set dy [expr {$by - $ty}]
+  set length [expr {abs($dx) + abs($dy)}]
+  set count [expr {max(0, int(ceil(double($length) / ($::trunk_step * $dbu))) - 1)}]
+  set net [$block findNet ${name}_clock_trunk]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {double($length) * $index / ($count + 1)}]
+    if {$along <= abs($dx)} {
+      set px [expr {$tx + ($dx < 0 ? -$along : $along)}]
+      set py $ty
+    } else {
+      set px $bx
+      set py [expr {$ty + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+    }
+    set repeater [odb::dbInst_create $block $::clock_buffer ${name}_clock_repeater_$index]
+    $repeater setLocation [expr {int($px)}] [expr {int($py)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_clock_trunk_$index]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+  }
+  $input connect $net
+  return $count
 }
 
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -169,6 +225,7 @@ foreach iterm $sram_clocks {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   lappend sram_buffers [list $iterm $tap_buffer $x $y $expected $tap_net]
+  build_trunk [lindex $sram_buffers end]
 }
 global_connect
 legalize
@@ -254,6 +311,7 @@ for {set round 0} {$round < $candidate_count} {incr round} {
       lassign $candidate error net tx ty
       if {$net ni $used && $net ni $tried} {
         connect_tap $tap_buffer $net $tx $ty
+        build_trunk $entry
         lappend used $net
         break
       }
@@ -295,6 +353,7 @@ set index 0
 foreach entry $sram_buffers {
   if {[dict exists $chosen $index]} {
     connect_tap [lindex $entry 1] {*}[dict get $chosen $index]
+    build_trunk $entry
   }
   incr index
 }
