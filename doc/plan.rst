@@ -369,6 +369,17 @@ with little setup slack and stay at the registers' mean. The tap net of each
 SRAM is chosen from five trials measured on the placement's wires, because
 the buffer-and-wire model alone missed the target by 30 to 60 ps.
 
+The wire between the two buffers, the trunk, runs 50 to 230 um from a tap
+near the tree's centre to the SRAM row. Unbuffered, its RC delay grows with
+the square of its length and does not shrink at ff as the tree's cells do:
+in route-8 two global routes of the 208 um trunk of ``u_lag_0`` differed by
+15 fF and 65 ps, which took its inputs from +15.3 to -49.5 ps of hold at
+ff. Each trunk therefore has a BUFx12 every 60 um along its path, x first
+(0 to 3 a trunk, 13 in all on route-8's placement), so that a segment's
+detour moves the clock by a few ps, and the trunk's delay is mostly cells.
+With the repeaters the lag SRAMs' clocks came 4 to 7 ps later at ff than the
+tree's ss-to-ff ratio gives, against 17 to 21 ps without (run cts-4).
+
 Seven-metal stack
 -----------------
 

@@ -37,6 +37,9 @@ route-7       56449da         sign-off        -4.0      -5.5       -11.8   0    
 function-3    74cd5b0         RTL checks      n/a       n/a        n/a     n/a          n/a    n/a        ``function-3.rst``
 signoff-7     56449da         sign-off        -4.0      -5.5       -11.8   n/a          0      8,375      ``signoff-7.rst``
 eco-6         56449da         ECO on route-7  +13.5     0.0        +2.3    n/a          0      n/a        ``eco-6.rst``
+route-8       74cd5b0         global route,   +0.7      0.0        -51.1   0            n/a    n/a        ``route-8.rst``
+                              stopped
+cts-4         74cd5b0         tree, trial     n/a       n/a        -56.0   n/a          n/a    n/a        ``cts-4.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  =====  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -94,6 +97,13 @@ one route of the whole design) by hand on route-7's routed database; its
 figures are a scratch timing script's on the result's extraction, one
 corner and mode a session, its hold figure the worst of SS, TT and FF, and
 its DRC figure the router's markers.
+
+route-8 is the fixed RTL from synthesis, stopped in its global route's
+shift-mode hold session; its slack is the tree repairs' last figure at ss,
+its hold the stopped session's input at ff, its overflow the global
+route's. cts-4 tried repeaters on the SRAM clock trunks at the tree stage of
+route-8's placement; its hold figure is the tree's worst at ff before
+repair, as route-8's tree had.
 
 The layout picture ``mpie_final.png`` is route-7's final database
 (signoff-7), and ``route-7_congestion.png`` the congestion map of route-7's
