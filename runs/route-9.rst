@@ -1,0 +1,76 @@
+route-9: the fixed RTL through the current flow, from the tree on
+==================================================================
+
+``make route`` in this machine's build folder at commit 5b243c7 (flow) on
+the RTL of commit 74cd5b0, from route-8's placement (synthesis, floorplan,
+grid and placement of route-8, whose stamps were still valid). The tree
+stage differs from route-8's by the repeaters on the SRAM clock trunks
+(cts-4); its tree log matched the cts-4 trial's line for line.
+
+Tree and its repairs
+--------------------
+
+66 leaf nets mended (28 copies), 4 mixed nets (5 copies). The balance step
+took two delay buffers above the register-file branch (48 registers, 70.3
+to 23.5 ps after the mean at ss on placement wires) and one each above
+three more branches (28.6 to 50.8 ps late, then 5.0 to 27.4 ps), then
+delayed 61 gates with 106 buffers. Each SRAM trunk got 0 to 3 repeaters
+(13 in all). The tree stage took 884 s, its repairs 1,494 s, with 2,848
+hold buffers (route-8: 2,987). After them setup was +0.7 ps at ss and hold
++2.7 ps at ff (placement wires).
+
+Global route
+------------
+
+==================================  ===========  ===============================
+Session                             Took         Result
+==================================  ===========  ===============================
+setup, ss                           412 s
+slew and hold, shift mode, ss       403 s        1 hold buffer
+hold, ff                            1,630 s      254 hold buffers (245 endpoints
+                                                 from -11.5 ps)
+hold, shift mode, ff                402 s        14 hold buffers (12 endpoints);
+                                                 route-8 met 138 here, on the
+                                                 SRAM trunk's swing
+hold and setup, ss                  552 s
+==================================  ===========  ===============================
+
+The last reports, each on a fresh global route: setup +10.6 ps at ss (func),
+hold +14.2 ps at ss, +8.4 ps at ff, +16.2 ps at ss in the shift mode; no
+overflow (23.6% of resources used). The hold session at ff took as long as
+route-8's (2,063 s) while it stayed at one scan link
+(``u_corr_array.g_group[0].err[79]``, +2.9 ps against its 10 ps margin) for
+over 200 iterations. Congestion map: ``route-9_congestion.png``. Usage by
+layer (``scripts/congestion_map.py``): M2 58.8%, M3 61.7%, M4 43.5%, M5
+55.7%, M6 43.5%, M7 45.8% of the gcells' capacity, M2 to M4 left out over
+the SRAMs.
+
+The SRAM clocks against the registers' mean, by the scratch probe of cts-4
+with a fresh global route of its own (one thread, one corner a session):
+
+====================  ====================
+SRAM                  offset at ss / ff
+                      (ps)
+====================  ====================
+``u_lag_0``           -26.1 / -9.6
+``u_lag_1``           -30.8 / -13.4
+``u_lag_2``           -38.9 / -16.6
+``u_lag_3``           -44.7 / -20.3
+``u_rec_err_a0``      -55.8 / -27.6
+``u_rec_err_a1``      -73.2 / -39.2
+``u_rec_err_b0``      -36.5 / -16.3
+``u_rec_err_b1``      -49.9 / -24.9
+``u_rec_sym_a``       -38.6 / -17.5
+``u_rec_sym_b``       -51.7 / -26.4
+====================  ====================
+
+Each is within 6 ps of its tree-stage figure (cts-4), and every ff offset is
+0.37 to 0.54 of the ss offset, as cells alone would give within a few ps.
+
+The same probe read setup at ss at -32.4 ps (``u_solver.mag_1_q[0][1]`` to
+``u_solver.mag_2_q[0][13]``, a path inside the solver's multiplier-free
+magnitude pipeline), where the flow's last report on its own fresh global
+route read +10.6 ps. The probe ran one thread and the flow's sessions four,
+and their global routes differ; which of them the detailed route follows is
+settled only by the ECO stage's extraction. This was not looked into
+further.

@@ -12,17 +12,20 @@ about 60,000 standard cells after synthesis and ten SRAM macros.
 ![routed mpie](runs/mpie_final.png)
 
 The design is **not signed off**. Its last whole sign-off run, signoff-7,
-judged route-7's layout, finished without the ECO stage's timing sessions:
-26 groups pass, among them DRC, LVS, routing, static drop, power, equivalence,
-gatesim and mutants, and every project script passes. Clock pin slew now
-passes (34.9 ps at TT) and so does the DRC deck. The misses, each in
-`signoff/pending`: port skew (57.7 ps against 47.1 ps, 8 of 404 port
-registers), setup at SS (-4.0 ps, 2 endpoints), hold (-11.8 ps at FF, 29
-endpoints in the func mode), signal slew on 8 pins, and the record group,
-which compares with route-3. The ECO stage that mends setup, hold and slew
-on the routed database does not yet route clean, so `make signoff` does
-not finish. The layout is of the RTL frozen at 56449da; the register-file
-fix after it (W1 and W2) has not been through the flow. See Status.
+judged route-7's layout of the RTL frozen at 56449da, finished without the
+ECO stage's timing sessions: 26 groups pass, among them DRC, LVS, routing,
+static drop, power, equivalence, gatesim and mutants, and every project
+script passes. The misses, each in `signoff/pending`: port skew (57.7 ps
+against 47.1 ps), setup at SS (-4.0 ps), hold (-11.8 ps at FF), signal slew
+on 8 pins, and the record group. The flow has since taken a fix for each,
+which no sign-off run has judged yet: the tree stage takes delay buffers
+above branches that its leaf-net mend left late (port skew), every SRAM
+clock trunk has a repeater every 60 um, and the ECO stage edits in every
+session and then routes the whole design once (on route-7, run eco-6, no
+setup, hold or slew miss by the flow's own extraction). route-9, the fixed
+RTL (74cd5b0) through the current flow, had reached its detailed route when
+these figures were written; `make signoff` has not finished on it. See
+Status.
 
 ## Targets and results
 
@@ -69,9 +72,10 @@ which set `NUM_COLUMNS` to 12, until two faults of the register file's
 window index (design review rows W1 and W2), found by reading the RTL, got
 failing runs (`window_race` and `reset_window`) and then the fix of commit
 74cd5b0. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit message. No layout of the
-fixed RTL exists yet, so the committed views and every layout figure are of
-56449da's RTL, and the next `make` rebuilds everything from synthesis.
+review or a failing test, named in its commit message. No finished layout
+of the fixed RTL exists yet (route-8 stopped at global route, route-9 had
+reached detailed routing), so the committed views and every layout figure
+are of 56449da's RTL.
 
 Closed:
 
@@ -103,24 +107,28 @@ Closed:
 
 Open (each in `signoff/pending` with its figure, unless said):
 
-- The ECO stage's timing sessions do not route clean (not a sign-off
-  item), so `make signoff` does not finish. On route-6's database the hold
-  session's route left markers that no retry of the marker nets cleared
-  (`runs/eco-5.rst`). On route-7 the setup session's route met a pin
-  without an access point (DRT-1231) beside its edit and then 129 markers
-  on a 60 um net that it had to route again (`runs/route-7.rst`). Next: one
-  detailed route of the whole design from the guides after every ECO
-  session has made its edits, which the route stage always ended with no
-  marker.
+- `make signoff` has not finished on the current flow (not a sign-off
+  item). route-8 (the fixed RTL from synthesis) was stopped at its global
+  route, where an SRAM's 208 um clock trunk moved that SRAM's clock by
+  65 ps between two global routes (`runs/route-8.rst`); the tree stage now
+  puts repeaters along every trunk (`runs/cts-4.rst`). route-9 runs the
+  current flow from the tree on (`runs/route-9.rst`). Next: its ECO stage,
+  finish and views, `make refresh-views`, `signoff/pending` set to the
+  misses that a `--only slack,clocks,electrical` run finds, then `make
+  signoff SIGNOFF_ARGS=--record` from a clean checkout.
 - Setup at SS: -4.0 ps on 2 endpoints, and signal slew on 8 pins of one
-  25-load net (signoff-7); the ECO setup session mends both.
+  25-load net (signoff-7); the ECO setup session mends both (eco-6: +13.5 ps
+  at SS, no slew miss, after its route).
 - Hold: -11.8 ps at FF, 29 endpoints in the func mode and 40 in the shift
-  mode, -4.6 ps at SS (signoff-7); the ECO hold session mends them.
+  mode, -4.6 ps at SS (signoff-7); the ECO hold sessions mend them (eco-6:
+  +3.9 ps at FF, +2.3 ps at TT after its route).
 - Port skew: 57.7 ps against 47.1 ps, 8 of 404 port registers (signoff-7;
-  route-4 passed at 45.5 ps). The register-file clock's registers arrive
-  58 to 70 ps after the mean, because the tree stage's leaf-net mend moved
-  that tree's leaf buffers up to 50 um from their driver (signoff-7, Port
-  skew). The mend is to keep each buffer within reach of its driver.
+  route-4 passed at 45.5 ps). The register-file branch's registers arrived
+  58 to 70 ps after the mean, because the tree stage's leaf-net mend
+  lengthened that branch after the tree builder had balanced it. The tree
+  stage now takes delay buffers from the chain above a late branch
+  (route-8's tree: from 70.3 to 23.5 ps after the mean at ss on placement
+  wires).
 - The record check holds route-3's figures until a whole run with
   `--record` renews them.
 - Two mutant survivors whose change shows neither at the ports nor at the
@@ -185,8 +193,10 @@ and side by side with those the flow through placement, the floorplan check,
 and `grid` checks on it. Runs of `.ci/run` from a clean clone with an empty
 HOME passed in 17.8 minutes at commit a28dde4, in 22.0 minutes at commit
 fe1d3c3 and in 22.0 minutes (1,320 s, `SIGNOFF_CORES=6`) at commit 585c0f3,
-each on 15 cores shared with a place-and-route run, and in 17.6 minutes
-(1,058 s) at commit 5dd6885 on an otherwise idle machine.
+each on 15 cores shared with a place-and-route run, in 17.6 minutes
+(1,058 s) at commit 5dd6885 on an otherwise idle machine, and in 21.4
+minutes (1,281 s, `SIGNOFF_CORES=6`) at commit 3c4353f beside a
+place-and-route run.
 
 ## Layout of the repository
 
