@@ -68,8 +68,8 @@ Each is within 6 ps of its tree-stage figure (cts-4), and every ff offset is
 0.37 to 0.54 of the ss offset, as cells alone would give within a few ps.
 
 The same probe read setup at ss at -32.4 ps (``u_solver.mag_1_q[0][1]`` to
-``u_solver.mag_2_q[0][13]``, a path inside the solver's multiplier-free
-magnitude pipeline), where the flow's last report on its own fresh global
+``u_solver.mag_2_q[0][13]``, between two of the solver's magnitude
+registers), where the flow's last report on its own fresh global
 route read +10.6 ps. The probe ran one thread and the flow's sessions four,
 and their global routes differ; which of them the detailed route follows is
 settled only by the ECO stage's extraction. This was not looked into
