@@ -40,7 +40,7 @@ eco-6         56449da         ECO on route-7  +13.5     0.0        +2.3    n/a  
 route-8       74cd5b0         global route,   +0.7      0.0        -51.1   0            n/a    n/a        ``route-8.rst``
                               stopped
 cts-4         74cd5b0         tree, trial     n/a       n/a        -56.0   n/a          n/a    n/a        ``cts-4.rst``
-route-9       74cd5b0         detailed route  +10.6     0.0        +8.4    0            n/a    n/a        ``route-9.rst``
+route-9       74cd5b0         ECO, stopped    +12.2     0.0        -13.4   0            0      n/a        ``route-9.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  =====  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -106,8 +106,11 @@ route's. cts-4 tried repeaters on the SRAM clock trunks at the tree stage of
 route-8's placement; its hold figure is the tree's worst at ff before
 repair, as route-8's tree had.
 
-route-9's slack and hold are the flow's last global-route reports (setup
-at ss, hold at ff), its overflow the global route's.
+route-9 is the fixed RTL through the current flow from the tree on, stopped
+at the start of its ECO route session; its slack and hold are the ECO
+sessions' inputs on the routed layout's extraction (setup at ss, hold at
+ff), its overflow the global route's and its DRC figure the detailed
+router's markers.
 
 The layout picture ``mpie_final.png`` is route-7's final database
 (signoff-7), and ``route-7_congestion.png`` the congestion map of route-7's

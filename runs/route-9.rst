@@ -74,3 +74,38 @@ route read +10.6 ps. The probe ran one thread and the flow's sessions four,
 and their global routes differ; which of them the detailed route follows is
 settled only by the ECO stage's extraction. This was not looked into
 further.
+
+Detailed route
+--------------
+
+``flow/route.tcl`` at 14 threads took 3,410 s (53 minutes of detailed
+routing, peak 9.8 GB; route-7's took 95 minutes at 8 threads). Markers
+after passes 0 to 8: 30,410, 6,453, 5,672, 365, 40, 4, 3, 3 and 0. Wire
+length 555,264 um (route-7: 556,151 um), 720,465 vias, no antenna
+violation, 18,340 um2 of cells and macros.
+
+ECO stage, stopped
+------------------
+
+``make eco`` ran the extraction and the four timing sessions on the routed
+database and was stopped by hand at the start of its route session, so
+that the session could land between runs; the stage has no stamp and runs
+again in full on the next ``make``. What the sessions read on the layout's
+own extraction, and did:
+
+=================  ============================  ==========================
+Session            Worst before                  Edits
+=================  ============================  ==========================
+setup, ss          +12.2 ps, no slew or load     none, passed through
+                   miss
+hold, ff           -13.4 ps (374 endpoints       375 hold buffers; 408 new
+                   under the 8 ps margin)        or moved cells
+hold, ff, shift    -2.4 ps (55 endpoints)        54 hold buffers
+hold, ss           +17.6 ps                      none, passed through
+route              918 changed nets, wires of    stopped
+                   65,858 others taken up
+=================  ============================  ==========================
+
+Setup at ss after detailed routing (+12.2 ps) came out above the last
+global-route report (+10.6 ps), and the route left no slew miss, so the
+-32.4 ps of the one-thread probe above did not come to the layout.

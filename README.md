@@ -23,9 +23,10 @@ above branches that its leaf-net mend left late (port skew), every SRAM
 clock trunk has a repeater every 60 um, and the ECO stage edits in every
 session and then routes the whole design once (on route-7, run eco-6, no
 setup, hold or slew miss by the flow's own extraction). route-9, the fixed
-RTL (74cd5b0) through the current flow, had reached its detailed route when
-these figures were written; `make signoff` has not finished on it. See
-Status.
+RTL (74cd5b0) through the current flow of commit 5b243c7, routed with no
+marker and was stopped at the start of its ECO route session (setup +12.2 ps
+at SS, hold -13.4 ps at FF on its own extraction before the ECO's 429 hold
+buffers); `make signoff` has not finished on it. See Status.
 
 ## Targets and results
 
@@ -73,8 +74,8 @@ window index (design review rows W1 and W2), found by reading the RTL, got
 failing runs (`window_race` and `reset_window`) and then the fix of commit
 74cd5b0. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message. No finished layout
-of the fixed RTL exists yet (route-8 stopped at global route, route-9 had
-reached detailed routing), so the committed views and every layout figure
+of the fixed RTL exists yet (route-8 stopped at global route, route-9 in its
+ECO stage), so the committed views and every layout figure
 are of 56449da's RTL.
 
 Closed:
@@ -111,9 +112,10 @@ Open (each in `signoff/pending` with its figure, unless said):
   item). route-8 (the fixed RTL from synthesis) was stopped at its global
   route, where an SRAM's 208 um clock trunk moved that SRAM's clock by
   65 ps between two global routes (`runs/route-8.rst`); the tree stage now
-  puts repeaters along every trunk (`runs/cts-4.rst`). route-9 runs the
-  current flow from the tree on (`runs/route-9.rst`). Next: its ECO stage,
-  finish and views, `make refresh-views`, `signoff/pending` set to the
+  puts repeaters along every trunk (`runs/cts-4.rst`). route-9 ran the
+  current flow from the tree on, routed with no marker, and was stopped at
+  the start of its ECO route session (`runs/route-9.rst`). Next: its ECO
+  stage (about 75 minutes), finish and views, `make refresh-views`, `signoff/pending` set to the
   misses that a `--only slack,clocks,electrical` run finds, then `make
   signoff SIGNOFF_ARGS=--record` from a clean checkout.
 - Setup at SS: -4.0 ps on 2 endpoints, and signal slew on 8 pins of one
