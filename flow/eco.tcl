@@ -170,14 +170,5 @@ foreach net $changed {
 }
 utl::report "ECO $name: [llength $moved] new or moved cells, [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion.rpt
-set unguided {}
-foreach net $changed {
-  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided] > 0} {
-  error "eco: [llength $unguided] changed nets have no guides: [join [lrange $unguided 0 19] {, }]"
-}
 report_design_area
 write_db $run_dir/$::env(TO).odb

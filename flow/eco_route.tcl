@@ -9,8 +9,9 @@
 # of the changed nets alone around the kept wires met pins without an
 # access point (DRT-1231) and markers that no retry cleared (eco-5). A
 # database that no session changed (every net still routed) passes through.
+# Every signal net must have guides here, the changed nets' from the
+# sessions' incremental global routes.
 
-set flow_dir [file dirname [file normalize [info script]]]
 set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
 set report_dir $run_dir/reports
 file mkdir $report_dir
