@@ -2,15 +2,16 @@ Chipatora-MPIE design review
 ============================
 
 The plan was reviewed before design work by working concrete cases through
-it. Each row below is a fault that a case showed, the fix that the plan (and
-now the specification) carries, and the test or run that covers it. Rows R1 to
-R10 come from the first review of the plan, rows S1 to S4 from a second reading
-of the plan and the requirements. Rows C1 and C2 came after the change to 12
-columns, from a script on the reference model that showed which faults of
-the 12-column alignment and accumulator the bench's 2,048-lag comparison
-sees (run function-2); that change had no review of the plan of its own.
-Rows W1 and W2 are faults of the RTL found by reading it after the freeze.
-Their runs failed on the frozen RTL and pass on the fixed one. Test names are runs of the top-level
+it. Each row is a fault that a case showed, the fix that the plan (and now
+the specification) carries, and the test or run that covers it. Rows R1 to
+R10 come from the first review of the plan, rows S1 to S4 from a second
+reading of the plan and the requirements. Rows C1 and C2 came after the
+change to 12 columns, from a script on the reference model that showed which
+faults of the 12-column alignment and accumulator the bench's 2,048-lag
+comparison sees (run function-2). That change had no review of the plan of
+its own. Rows W1 and W2 are faults of the register file (``mpie_regs``)
+found by reading the RTL after the freeze. Their runs failed on the frozen
+RTL and pass on the fixed one. Test names are runs of the top-level
 testbench (``+test=NAME``) unless a row says otherwise.
 
 .. list-table::
@@ -23,15 +24,15 @@ testbench (``+test=NAME``) unless a row says otherwise.
      - Fix
      - Covered by
    * - R1
-     - ``rst_n`` held 16 cycles from a random state: the root-gate enable
+     - ``rst_n`` held 16 cycles from a random state. The root-gate enable
        flops reset to off at the first edge, so the gated units never see
        their synchronous reset and ``res_valid`` can stay high.
      - high
      - Every root gate's enable is held on while the synchronized reset is
        asserted (``mpie_root_gate``).
-     - ``reset_traffic``; the four-state reset simulation
+     - ``reset_traffic`` and the four-state reset simulation
    * - R2
-     - A block ends with results in the FIFO and ``res_ready`` low; the idle
+     - A block ends with results in the FIFO and ``res_ready`` low. The idle
        solver gate closes and the FIFO can no longer pop. An idle window read
        never answers.
      - high
@@ -39,40 +40,40 @@ testbench (``+test=NAME``) unless a row says otherwise.
        served by the lag SRAM mux and captured in the ungated register file.
      - ``threshold``, ``reflections``
    * - R3
-     - A result pushed before the next sweep decides whether it is last; a
-       block whose first sweep misses the threshold sends nothing.
+     - A result is pushed before the next sweep decides whether it is last,
+       and a block whose first sweep misses the threshold sends nothing.
      - high
      - A result waits in the solver until the next compare or the iteration
-       count decides; an empty block sends delay 0, strength 0, last.
+       count decides. An empty block sends delay 0, strength 0, last.
      - ``threshold``
    * - R4
      - A window read waits up to 276 cycles and a reset of one domain lands
-       in the middle; the next read returns the stale word, or ``rvalid``
+       in the middle. The next read returns the stale word, or ``rvalid``
        never rises.
      - high
-     - ``axi_rst_n`` drops the clk-side request and its data; on ``rst_n``
+     - ``axi_rst_n`` drops the clk-side request and its data. On ``rst_n``
        the slave answers an accepted transfer with SLVERR.
      - ``reset_traffic`` (``axi_rst_n``), ``reset_solve`` (``rst_n``)
    * - R5
-     - ``rst_n`` falls between edges; ``cap_ready`` holds 1 to the next edge
-       and a beat is lost.
+     - ``rst_n`` falls between edges while ``cap_ready`` holds 1 to the next
+       edge, and a beat is lost.
      - medium
      - ``cap_ready`` and ``res_valid`` are ANDed with the clk reset mask, the
        three AXI readies with the AXI reset mask, each mask asserting at once.
-     - ``reset_sweep``; the handshake monitors of every run
+     - ``reset_sweep`` and the handshake monitors of every run
    * - R6
      - At 20 columns a window 16p behind computes lag 16 and stores it as lag
-       20; at 12 columns lags 12 to 15 are never computed.
+       20. At 12 columns lags 12 to 15 are never computed.
      - high
      - The window sits p * NUM_COLUMNS behind, in four half-words, with a
        barrel shift by (p * NUM_COLUMNS) mod 16.
-     - ``reflections`` and ``average`` (all 2,048 lags through the window);
-       ``make test-columns`` at 12, 16 and 20 columns
+     - ``reflections`` and ``average`` (all 2,048 lags through the window),
+       and ``make test-columns`` at 12, 16 and 20 columns
    * - R7
      - A reflection at lag 2047 is reported 25% low, because C[L] has only
        8192-L terms.
      - high
-     - strength = C[L] * 8192 / (R[0] * (8192-L)); the search and the
+     - strength = C[L] * 8192 / (R[0] * (8192-L)). The search and the
        threshold stay on the raw C.
      - ``reflections``
    * - R8
@@ -100,10 +101,10 @@ testbench (``+test=NAME``) unless a row says otherwise.
      - Each reset has a mask for its own handshake outputs only and a reset
        synchronized at both edges, which is all the other domain reads. During
        ``rst_n`` the AXI readies close from aclk flops.
-     - ``reset_sweep``, ``reset_traffic``, ``reset_solve``; the crossings
+     - ``reset_sweep``, ``reset_traffic``, ``reset_solve`` and the crossings
        check
    * - S2
-     - Two reflections one lag apart with correlated symbols: the solver
+     - Two reflections one lag apart with correlated symbols. The solver
        reports lag L twice, and a canceller that loads one tap per delay ends
        with the wrong sign.
      - medium
@@ -111,8 +112,8 @@ testbench (``+test=NAME``) unless a row says otherwise.
        canceller adds the strengths of equal delays.
      - ``repeat_extremes``
    * - S3
-     - ``rst_n`` asserts after the write address and before the write data;
-       an immediate SLVERR breaks AXI, or the late data pairs with the next
+     - ``rst_n`` asserts after the write address and before the write data.
+       An immediate SLVERR breaks AXI, or the late data pairs with the next
        address.
      - high
      - The slave keeps the accepted half, takes the other half after the
@@ -120,8 +121,8 @@ testbench (``+test=NAME``) unless a row says otherwise.
      - ``reset_sweep`` (each reset swept over every cycle of a write and a
        read)
    * - S4
-     - Registered ``res_ready`` lets a result be taken twice; registered
-       ``cap_valid`` lets a beat in with no free bank; ``res_ready`` and
+     - Registered ``res_ready`` lets a result be taken twice, and registered
+       ``cap_valid`` lets a beat in with no free bank. ``res_ready`` and
        ``cap_ready`` had no budget.
      - high
      - ``res_ready``, ``s_axi_bready`` and ``s_axi_rready`` act on the output
@@ -130,7 +131,7 @@ testbench (``+test=NAME``) unless a row says otherwise.
        of output delay.
      - ``threshold`` (held results leave on consecutive edges),
        ``workload`` (``cap_ready`` after the beat that fills the second
-       bank); the ``sdc`` check
+       bank), and the ``sdc`` check
    * - C1
      - At 12 columns pass p lies 12p symbols behind, so the window shifts by
        0, 12, 8 and 4 symbols in turn. A shifter left as the wires of 16
@@ -142,9 +143,9 @@ testbench (``+test=NAME``) unless a row says otherwise.
        (p * NUM_COLUMNS) mod 16 picks it out, in a pipeline stage of its own.
        At 12 columns the shift is a multiple of 4, so its stages by 4 and 8
        remain (``mpie_align``).
-     - every run at 12 columns; ``reflections``, ``average`` and
-       ``repeat_extremes`` compare all 2,048 lags with the model, about 510
-       of them in the passes of each nonzero shift; ``make test-columns``
+     - every run at 12 columns, and ``make test-columns``. ``reflections``,
+       ``average`` and ``repeat_extremes`` compare all 2,048 lags with the
+       model, about 510 of them in the passes of each nonzero shift.
    * - C2
      - At 12 columns a pass starts at lane (p * 12) mod 8, 0 or 4, of an
        8-lag word and covers two words. Pass 1 (lags 12 to 23) takes the
@@ -157,7 +158,7 @@ testbench (``+test=NAME``) unless a row says otherwise.
        shifted onto the lanes by (p * NUM_COLUMNS) mod 8, and a lane mask
        keeps the add and the first record's write to the pass's own lanes
        (``mpie_accum``).
-     - as C1; ``reflections`` requires nonzero sums in the first two passes
+     - as C1, and ``reflections`` requires nonzero sums in the first two passes
    * - W1
      - A WIN_ADDR write taken so that it reaches the register file in the
        clk cycle in which a waiting lag read's word returns sets the
@@ -166,11 +167,9 @@ testbench (``+test=NAME``) unless a row says otherwise.
        window index up, against the Window rule of the interface
        specification.
      - medium
-     - Found by reading ``mpie_regs`` while writing the interface
-       specification's concurrent-request rules. The flag is now set only
-       by a write taken with the lag read or while it waits for its grant,
-       and a write in the cycle of the word's return cancels that read's
-       count.
+     - The flag is now set only by a write taken with the lag read or while
+       it waits for its grant, and a write in the cycle of the word's return
+       cancels that read's count.
      - ``window_race``. On the frozen RTL a write acting 3 cycles ahead of
        a waiting read's answer, or taken one aclk cycle after an idle read,
        stopped the next lag read from counting the index up
@@ -180,10 +179,10 @@ testbench (``+test=NAME``) unless a row says otherwise.
        dropped by the reset, against the rule that a read dropped by the AXI
        reset leaves the index as it was.
      - low
-     - Found by reading ``mpie_regs``, as W1. The count now comes one clk
-       cycle after the word returns, and only if the synchronized AXI reset
-       is still high then, because the slave is idle by the aclk edge that
-       would answer a word returning at the edge where that reset falls.
+     - The count now comes one clk cycle after the word returns, and only if
+       the synchronized AXI reset is still high then, because the slave is
+       idle by the aclk edge that would answer a word returning at the edge
+       where that reset falls.
      - ``reset_window``. On the frozen RTL, with ``axi_rst_n`` falling 6 or
        7 edges ahead of a waiting read's answer, the dropped read still
        counted the index up

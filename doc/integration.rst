@@ -15,14 +15,10 @@ seventh routed layout (run ``route-7``), which has 12 correlator columns and
 the RTL frozen at commit 56449da, finished without the ECO stage's timing
 sessions. It misses port skew (57.7 ps against 47.1 ps on 8 of 404 port
 registers), setup at SS by 4.0 ps, hold at FF by 11.8 ps and signal slew on
-8 pins (run ``signoff-7``). The views under ``views/`` are that layout's.
-route-7 has route-4's floorplan, pins, grid, placement and scan chains, so
-the figures read from route-4's databases below hold for it too.
-
-The static drop and the power come from signoff-7, the clock insertion
-delays from the flow's own extraction of route-7. The abstract and timing
-models under ``views/`` are rebuilt from each final layout, and sign-off
-holds them to it, so they take precedence over the numbers here.
+8 pins (run ``signoff-7``). The views under ``views/`` are that layout's,
+and they take precedence over the numbers here (see Views). route-7 has
+route-4's floorplan, pins, grid, placement and scan chains, so the figures
+read from route-4's databases below hold for it too.
 
 Outline and placement
 ---------------------
@@ -78,13 +74,9 @@ test pins on the north edge, so their positions are taken from the abstract.
 Supply pins
 -----------
 
-The grid has an M1 rail on every row boundary and vertical M7 straps, VDD and
-VSS in turn, each a single strap 0.288 um wide. The straps run north to south
-across the core and the ring. They are placed from the floorplan, four of
-each net over every SRAM column and six over every channel, so that each SRAM
-has straps of both nets over it. Every rail reaches each M7 strap of its net
-through a via stack at the crossing. An M6/M7 ring runs in the 2.16 um
-margin, with VDD outside and VSS inside.
+The grid is described in the plan, Power grid. Its vertical M7 straps, VDD
+and VSS in turn, run north to south across the core and the ring. An M6/M7
+ring runs in the 2.16 um margin, with VDD outside and VSS inside.
 
 The block's VDD and VSS pins are on M7, where the chip grid lands. Each pin is
 made of its net's straps and the two M7 sides of its ring, found in the final
@@ -118,11 +110,11 @@ Sign-off feeds every M7 pin shape along its whole length, which takes the
 chip grid to land on the straps all over the block. The grid is designed for
 half of the limit (8.75 mV of 0.7 V), which leaves the other half to the chip
 grid and a margin for a placement and clock tree that draw more than the ones
-it was sized on.
-In route-7 the drop is at most 0.74% (5.21 mV) on the worse rail (run ``signoff-7``).
-The chip grid's own drop up to the M7 pins adds to these figures. The drop
-rests on the specification's SRAM power (7 mW for each 256x128 macro and 4 mW
-for each 256x64) and on a typical-only SRAM model, so it is an estimate.
+it was sized on. In route-7 the drop is at most 0.74% (5.21 mV) on the worse
+rail (run ``signoff-7``). The chip grid's own drop up to the M7 pins adds to
+these figures. The drop rests on the specification's SRAM power (7 mW for
+each 256x128 macro and 4 mW for each 256x64) and on a typical-only SRAM
+model, so it is an estimate.
 
 Clocks
 ------
@@ -136,13 +128,11 @@ aclk       output of the root clock gate ``u_cg_aclk`` on      1882.4 ps (531.25
 =========  ==================================================  =========================
 
 ``axi_clk_en`` is the AXI clock's phase from the chip's clock controller. It
-is high in every second ``clk`` cycle, and the gate passes the ``clk`` rising
-edge that ends a cycle in which ``axi_clk_en`` is high. That edge is an aclk
-edge. The AXI master must clock on the same edge, so the controller must give
-both the same phase. The enable goes straight to the gate's latch, which is
-why its budget is half a ``clk`` period (see Port budgets). Every AXI port is
-timed on aclk, and paths between ``clk`` and aclk inside the block are
-ordinary synchronous paths of one ``clk`` period.
+is high in every second ``clk`` cycle and selects the aclk edges (see the
+interface specification, Ports). The AXI master must clock on the same edges,
+so the controller must give both the same phase. The enable goes straight to
+the gate's latch, which is why its budget is half a ``clk`` period (see Port
+budgets). Every AXI port is timed on aclk.
 
 Port budgets count from the mean clock arrival at the block's registers, so
 the chip's tree must balance ``clk`` at the block pin against the neighbours'
@@ -167,14 +157,9 @@ block through a two-flop synchronizer, so the chip does not need to
 synchronize them. Either reset can be asserted alone, in any cycle and in any
 order with the other, or both together. Each must stay low for at least 16
 ``clk`` cycles with ``axi_clk_en`` toggling, which covers both synchronizers
-and the deepest pipeline that a reset clears.
-
-While ``rst_n`` is low, ``cap_ready`` and ``res_valid`` are low. While
-``axi_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are low, and the estimator carries on. The handling of a
-transfer in flight is given in the interface specification, Resets. After
-either reset ends, the first access that the readies allow completes
-normally.
+and the deepest pipeline that a reset clears. The handshake outputs during
+each reset and the handling of a transfer in flight are given in the
+interface specification, Resets.
 
 ``test_mode`` bypasses both synchronizers. The SDC bounds each reset input to
 one ``clk`` period from the pin to its synchronizer and gives it no hold
@@ -183,8 +168,8 @@ check.
 Port budgets
 ------------
 
-These are the external delays in the SDC, counted from the block's mean clock
-arrival. A neighbour must fit its side of each path in the budget given.
+These are the external delays in the SDC. A neighbour must fit its side of
+each path in the budget given.
 
 =================================  =====  ===============================================
 Ports                              Clock  The neighbour must meet
@@ -206,22 +191,19 @@ Ports                              Clock  The neighbour must meet
 =================================  =====  ===============================================
 
 Minimum delays are 0 ps on all timed ports, so the block holds an input that
-changes right at its mean clock arrival. ``scan_en`` and ``test_mode`` are
-constant in each mode. The SDC drives the inputs with a
-``BUFx2_ASAP7_75t_R`` and loads the outputs with 3 fF, about two gate inputs
-next to the edge. A neighbour that drives more weakly or loads an output more
-must buffer at the edge.
+changes right at its mean clock arrival. A neighbour that drives an input
+more weakly than the SDC's driving cell, or loads an output with more than
+3 fF, must buffer at the edge (see the interface specification, Port timing).
 
 Scan
 ----
 
 The block has full scan, with 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``. They shift with ``scan_en`` and ``test_mode`` high, both
-resets high and ``clk`` at 100 MHz. The AXI clock gate then passes every
-edge, so the block runs on one clock of 10 ns. Clock gates take ``scan_en``
-on their test-enable pin. The shift SDC times both the scan input and the
-functional input of each flop at 10 ns, so a capture cycle at 100 MHz with
-``test_mode`` high is timed as well. There is no at-speed capture mode.
+resets high and ``clk`` at 100 MHz (see the plan, Clocks, resets and modes).
+The shift SDC times both the scan input and the functional input of each flop
+at 10 ns, so a capture cycle at 100 MHz with ``test_mode`` high is timed as
+well. There is no at-speed capture mode.
 
 The chains are stitched by location after placement, so their order and
 length change with every layout. The flops are cut by x into sixteen groups
@@ -303,10 +285,9 @@ idle to workload, standard cells        9.8% (limit 15%)
 
 The workload is the testbench's sustained run. The SRAM figure is their
 Liberty power plus the specification's figure for each macro. Idle means no
-record in flight (``scripts/idle_power.sh``). At idle the SRAMs draw a further
-29.9 mW by their Liberty, and the specification gives no
-idle figure for them. All power figures rest on the typical-only SRAM model
-and are estimates.
+record in flight. At idle the SRAMs draw a further 29.9 mW by their Liberty,
+and the specification gives no idle figure for them. All power figures rest
+on the typical-only SRAM model and are estimates.
 
 Not checked
 -----------

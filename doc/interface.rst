@@ -1,10 +1,10 @@
 Chipatora-MPIE interface specification
 ======================================
 
-This is what the rest of the DSP sees of ``mpie``: its ports, their timing,
-the register map, and the outcome wherever two requests can meet on one
-address or resource. Every rule here is stated as it is seen at the ports
-and registers.
+``mpie`` takes records from the lane equalizer on its capture port, hands
+reflections to the long-span canceller on its result port and is set up and
+read through an AXI4-Lite slave. Every rule here is stated as it is seen at
+the ports and registers.
 
 Ports
 -----
@@ -210,18 +210,20 @@ Offset   Name          Access  Fields
 =======  ============  ======  ===================================================================
 0x000    ``INFO``      RO      [7:0] NUM_COLUMNS, [15:8] passes per record (P + 1)
 0x004    ``CTRL``      RW      [0] run [0], [1] hold [0]
-0x008    ``AVERAGE``   RW      [3:0] k [0], averaging over 2^k records; a write above 8 stores 8
+0x008    ``AVERAGE``   RW      [3:0] k [0], averaging over 2^k records, and a write above 8
+                               stores 8
 0x00C    ``ITER``      RW      [2:0] iterations minus one [7]
 0x010    ``THRESH``    RW      [23:0] threshold [0], in units of one record's C
 0x014    ``STATUS``    RO      [1:0] state (0 idle, 1 correlate, 2 solve, 3 held),
                                [12:4] records done in the current block,
-                               [17:16] bank full and not yet under correlation (bit 16 bank A), [23:20] result FIFO entries
+                               [17:16] bank full and not yet under correlation (bit 16 bank A),
+                               [23:20] result FIFO entries
 0x018    ``FRAMING``   RW      [15:0] framing errors [0], saturating, cleared by any write
                                whatever its data and ``wstrb``
 0x01C    ``BLOCKS``    RO      [31:0] blocks finished since reset [0], wrapping
 0x020    ``WIN_ADDR``  RW      [11:0] index [0], [13:12] space [0]: 0 lag sums, 1 R sums,
                                2 result history
-0x024    ``WIN_DATA``  RO      the value at ``WIN_ADDR``; each read adds one to the index
+0x024    ``WIN_DATA``  RO      the value at ``WIN_ADDR``, and each read adds one to the index
 =======  ============  ======  ===================================================================
 
 ``CTRL.run`` lets the sequencer start a new block when a bank is full.

@@ -12,8 +12,8 @@ strength. The DSP has eight of these blocks, one per lane.
 The block is closed flat as one level, ``mpie`` (top module ``mpie``), on ASAP7
 trimmed to seven metals (M1 to M7). It holds about 48,000 standard cells and
 ten SRAM macros. This document is the specification. What is seen at the ports
-and registers is given in the interface specification (Chipatora-MPIE interface
-specification), and the review of this plan in the design review table.
+and registers is given in the Chipatora-MPIE interface specification, and the
+review of this plan in the Chipatora-MPIE design review.
 
 Arithmetic
 ----------
@@ -86,24 +86,21 @@ synchronizer flop.
 Capture
 ~~~~~~~
 
-Capture takes one beat per cycle (32 symbols and 32 errors) when ``cap_valid``
-and ``cap_ready`` are both high at a rising edge of ``clk``. ``cap_first`` marks
-the first beat of a record, and a record is exactly 256 beats. The beat is
-written, one cycle after it is taken, to the fill bank at the address of its
+Capture takes one beat per cycle (32 symbols and 32 errors). ``cap_first``
+marks the first beat of a record, and a record is exactly 256 beats. The beat
+is written, one cycle after it is taken, to the fill bank at the address of its
 beat number. Errors of samples 0 to 15 of the beat go to ``u_rec_err_a0`` (or
 ``_b0``), samples 16 to 31 to ``u_rec_err_a1`` (or ``_b1``), and the 32 symbols
-to ``u_rec_sym_a`` (or ``_b``). Sample i of a beat sits in bits [8i+7:8i] of
-``cap_errors`` and [2i+1:2i] of ``cap_symbols``.
+to ``u_rec_sym_a`` (or ``_b``).
 
 Each bank is free, filling, full (a complete record not yet correlated) or under
 correlation. Capture fills one bank at a time and moves to the other when a
 record completes. When no bank is free or filling, ``cap_ready`` is low.
 ``cap_ready`` comes from a flop whose next state uses ``cap_valid`` directly, so
-it falls in the cycle after the beat that fills the last free bank. Beats before
-the first ``cap_first``, and beats after a complete record until the next
-``cap_first``, are taken and dropped. A beat with ``cap_first`` in the middle of
-a record restarts the record in the same bank at beat 0 and counts one framing
-error.
+it falls in the cycle after the beat that fills the last free bank. A beat with
+``cap_first`` in the middle of a record restarts the record in the same bank at
+beat 0. Dropped beats and framing errors are given in the interface
+specification, Capture.
 
 Alignment
 ~~~~~~~~~
@@ -225,7 +222,6 @@ software can read the finished sums, and to solve otherwise.
 Memories
 --------
 
-Every SRAM sits behind a wrapper (``mpie_sram_256x128``, ``mpie_sram_256x64``).
 The kit's fakeram is single-port with no write mask, gives read data one cycle
 after the edge (218 ps clock-to-output in its typical-only Liberty) and needs
 50 ps of setup. Its own Verilog model ORs each write into the old word, so the
@@ -276,22 +272,20 @@ bypasses both outputs to the raw reset port.
 What each reset does alone:
 
 - ``rst_n`` low: capture, alignment, array, accumulator, solver, result FIFO,
-  register file and sequencer return to their reset state. ``cap_ready`` and
-  ``res_valid`` are low while ``rst_n`` is low. The AXI slave stays up. A read
-  that it has accepted and not answered is answered with SLVERR. A write whose
-  address and data are both accepted is answered with SLVERR. A write with only
-  one half accepted keeps that half, takes the other half after the reset, does
-  not write and answers SLVERR. No new transfer is taken while the clk-side
-  reset is seen. The lag SRAM contents are not cleared.
+  register file and sequencer return to their reset state. The lag SRAM
+  contents and the accumulator's R sums are not cleared. The AXI slave stays
+  up, and how it answers a transfer that the reset catches is given in the
+  interface specification, Resets.
 - ``axi_rst_n`` low: the AXI slave returns to idle and its readies are low. The
   register file drops the request that it holds and its data, including a
   window read that waits for the lag SRAMs. The estimator, its registers and
   the result port carry on.
 
-Each reset must be held low for at least 16 clk cycles with ``axi_clk_en``
-toggling. That covers both synchronizers (two clk edges for ``rst_n``, two aclk
-edges for ``axi_rst_n``), the clk side's view of the aclk reset, and the
-deepest pipeline that a reset clears (the column pipeline, 7 stages).
+The minimum reset length of 16 clk cycles with ``axi_clk_en`` toggling (see
+the interface specification, Resets) covers both synchronizers (two clk edges
+for ``rst_n``, two aclk edges for ``axi_rst_n``), the clk side's view of the
+aclk reset, and the deepest pipeline that a reset clears (the column
+pipeline, 7 stages).
 
 There are two modes, ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are high and ``clk`` runs at 100 MHz. The AXI clock gate then
@@ -346,6 +340,41 @@ the root are set first, and a gate takes only what every group below it still
 needs, so no nested branch passes the target. In the tree test this narrowed
 the 5th to 95th percentile of register arrivals at ss from 86 ps to 46 ps.
 
+Before the gated branches are balanced, the tree stage mends leaf nets. It
+groups a net's sinks within 20 um, moves the net's buffer to the group
+nearest it and gives each other group a copy of the buffer, fed from the same
+input net. The tree builder puts each buffer at a branch point of its tree,
+and where that point falls on an SRAM the legalizer moves the buffer to the
+SRAMs' west side. The solver's registers in the channel between the lag SRAMs
+were then clocked from buffers 45 um away. Every leaf net whose sinks spread
+over 20 um or whose buffer stands over 10 um from them is mended (85 nets,
+53 copies in route-7). A net that also feeds buffers of the tree keeps its
+buffer in place, so that the subtrees below keep their arrivals, and each
+group of its registers gets a copy, which puts them as many buffers from the
+root as the registers on the leaf nets beside them. Mending such nets like
+leaf nets moved the result FIFO's port registers to 41.5 ps from the mean
+(run cts-3). In route-7 no clock pin was over 60 ps at TT at the global route
+(the slowest 42.0 ps, against 58 pins over in route-6).
+
+The mend lengthens the wires of the branches that it mends, after the tree
+builder has balanced its branches with chains of delay buffers. The ungated
+control registers (register file, sequencer, capture's bank control, the
+reset synchronizers) hang on such a branch, whose leaf buffers the mend
+moved up to 50 um from their driver, and in route-7 they came 58 to 70 ps
+after the registers' mean at sign-off (port skew 57.7 ps against 47). The
+balance step (``flow/clock_balance.tcl``) therefore first takes buffers from
+the delay chain above any branch whose registers' mean arrival is late
+against the mean of all registers. It takes the latest branch first, one
+branch a round, and as many buffers as their measured delay keeps within its
+lateness. It takes only buffers that are the sole load of their output net,
+so that no other branch moves. In route-8 it took two buffers above that
+branch (48 registers, 70.3 ps after the mean at ss on placement wires, then
+23.5 ps), and one each above three other branches (capture's second clock
+gate, a leaf of 83 registers, an AXI clock gate), which came 28.6 to 50.8 ps
+late. The register file's ``cfg_k[0]`` then stood 24 ps after the mean of all
+registers, against 92 ps in route-7's tree, and no clock pin was over 55 ps
+at TT (the slowest 34.9 ps).
+
 Scan chains are stitched by location before the tree, and within each half
 of a chain's strip the flops go branch by branch. On the 12-column placement
 382 of the 6,871 links between flops join two branches, against 2,227 for the
@@ -371,8 +400,8 @@ the buffer-and-wire model alone missed the target by 30 to 60 ps.
 
 The wire between the two buffers, the trunk, runs 50 to 230 um from a tap
 near the tree's centre to the SRAM row. Unbuffered, its RC delay grows with
-the square of its length and does not shrink at ff as the tree's cells do:
-in route-8 two global routes of the 208 um trunk of ``u_lag_0`` differed by
+the square of its length and does not shrink at ff as the tree's cells do.
+In route-8 two global routes of the 208 um trunk of ``u_lag_0`` differed by
 15 fF and 65 ps, which took its inputs from +15.3 to -49.5 ps of hold at
 ff. Each trunk therefore has a BUFx12 every 60 um along its path, x first
 (0 to 3 a trunk, 13 in all on route-8's placement), so that a segment's
@@ -536,7 +565,6 @@ whose extraction then read 3.9 ps of hold at ff where sign-off read
 -4.4 ps, took about 270 buffers with routes of the changed nets alone, and
 that route did not converge (run route-6).
 
-
 ECO stage
 ~~~~~~~~~
 
@@ -546,27 +574,24 @@ reads the routed layout's own extraction, which ``flow/extract.tcl`` writes
 in a session of its own, since extraction in the same session dropped the
 detailed router's patches and the router then met 2.6 million markers
 (``eco-trial-2``). A session that finds nothing to mend passes the database
-on as it came. One that edits starts the global router in incremental mode,
-makes its edits, locks every cell it left alone around the legalizer, which
-keeps a site free on each side of every new cell, takes up the wires of the
-nets of new or moved cells and of the nets whose pins changed, and ends the
-incremental global route, which gives those nets guides. It routes nothing
-in detail. Every session reads the one extraction of the routed layout, so
-a net that an earlier session changed is timed on its stale entry, or on
-its pins' load alone if it is new; the resizer estimates the nets that it
-changes itself.
+on as it came. One that edits starts the global router in incremental mode
+and makes its edits. It locks every cell it left alone around the legalizer,
+which keeps a site free on each side of every new cell. It then takes up the
+wires of the nets of new or moved cells and of the nets whose pins changed,
+and ends the incremental global route, which gives those nets guides. It
+routes nothing in detail. Every session reads the one extraction of the
+routed layout, so a net that an earlier session changed is timed on its stale
+entry, or on its pins' load alone if it is new. The resizer estimates the
+nets that it changes itself.
 
 Then the route session (``flow/eco_route.tcl``) takes up every wire and
-routes the whole design again from the guides, as the route stage did: the
-changed nets on their new guides, every other net on the guides that the
+routes the whole design again from the guides, as the route stage did. The
+changed nets follow their new guides, and every other net the guides that the
 route stage followed to no marker. A database that no session changed
 passes through. Routes of the changed nets alone, around the kept wires,
 met pins without an access point (DRT-1231) and markers that no retry
 cleared (runs eco-4, eco-5 and route-7's setup session), while the route
 stage's full route has ended without a marker on every run since route-3.
-The new route moves every net's wires, so the sessions aim above zero: 8 ps
-of hold and 5 ps of setup, for what such a route may move a short and a
-long path. The stage's record gives the change that it measured.
 
 The sessions, in order:
 
@@ -594,55 +619,17 @@ an end cut out leaves the next cut at the end of the row, with more than
 5 nm of the via's M2 beyond it, and a stack keeps its middle cuts. On
 route-4's final layout the session took 417 end cuts out of 413 of the
 21,824 rail stacks, and none of the 87 places where signoff-4 found the rule
-broken kept its cut (run eco-3, a trial on that database). The
-cells' V1 comes from their layouts in the kit (``scripts/cell_cuts.py``),
-since their LEF obstructions leave some out: SDFHx1 has 15 V1 cuts in its
-layout and 11 in its LEF.
+broken kept its cut (run eco-3, a trial on that database). The cells' V1
+comes from their layouts in the kit (``scripts/cell_cuts.py``), since their
+LEF obstructions leave some out (SDFHx1 has 15 V1 cuts in its layout and 11
+in its LEF).
 
 ``flow/eco.tcl`` also has a clock session (``STEP=clock``,
-``flow/clock_eco.tcl``) for leaf nets whose register clock pins are over
-55 ps at TT, 5 ps under the 60 ps limit. It groups a net's sinks within
-20 um, moves the net's buffer to the group nearest it and gives each other
-group a copy of the buffer, fed from the same input net. The stage leaves it
-out: on route-4's routed database it mended every slow pin, but moved 1,694
-register arrivals by more than 2 ps, some 24 ps later, while port skew had
-1.5 ps to spare (run eco-3).
-
-The tree stage gives the same mend to leaf nets, before the gated branches
-are balanced. The tree builder puts each buffer at a branch point of its
-tree, and where that point falls on an SRAM the legalizer moves the buffer
-to the SRAMs' west side: the solver's registers in the channel between the
-lag SRAMs were clocked from buffers 45 um away. Every leaf net whose sinks
-spread over 20 um or whose buffer stands over 10 um from them is mended (85
-nets, 53 copies in route-7). A net that also feeds buffers of the tree keeps
-its buffer in place, so that the subtrees below keep their arrivals, and
-each group of its registers gets a copy, which puts them as many buffers
-from the root as the registers on the leaf nets beside them. Mending such
-nets like leaf nets moved the result FIFO's port registers to 41.5 ps from
-the mean (run cts-3). route-7 gave copies only to groups over 30 um away,
-and route-8's first tree then left one register 22 um from its buffer, on a net
-with ten buffer loads, at 63 ps of clock slew at TT. In route-7 no clock pin
-was over 60 ps at TT at the global route (the slowest 42.0 ps, against 58
-pins over in route-6).
-
-The mend lengthens the wires of the branches that it mends, after the tree
-builder has balanced its branches with chains of delay buffers. The ungated
-control registers (register file, sequencer, capture's bank control, the
-reset synchronizers) hang on such a branch, whose leaf buffers the mend
-moved up to 50 um from their driver, and in route-7 they came 58 to 70 ps
-after the registers' mean at sign-off (port skew 57.7 ps against 47). The
-balance step (``flow/clock_balance.tcl``) therefore first takes buffers from
-the delay chain above any branch whose registers' mean arrival is late
-against the mean of all registers: the latest branch first, one branch a
-round, as many buffers as their measured delay keeps within its lateness,
-and only buffers that are the sole load of their output net, so that no
-other branch moves. In route-8 it took two buffers above that branch (48
-registers, 70.3 ps after the mean at ss on placement wires, then 23.5 ps),
-and one each above three other branches (capture's second clock gate, a
-leaf of 83 registers, an AXI clock gate), which came 28.6 to 50.8 ps late.
-The register file's ``cfg_k[0]`` then stood 24 ps after the mean of all
-registers, against 92 ps in route-7's tree, and no clock pin was over 55 ps
-at TT (the slowest 34.9 ps).
+``flow/clock_eco.tcl``) that gives the tree stage's leaf-net mend (see Clock
+tree) to leaf nets whose register clock pins are over 55 ps at TT, 5 ps under
+the 60 ps limit. The stage leaves it out. On route-4's routed database it
+mended every slow pin, but moved 1,694 register arrivals by more than 2 ps,
+some 24 ps later, while port skew had 1.5 ps to spare (run eco-3).
 
 Record time
 ~~~~~~~~~~~
@@ -653,9 +640,9 @@ about 20 cycles to drain the array and the accumulator, then the solve: up to
 cycles for the last strength. At 12 columns P is 171, and that is 88,064 + 20 +
 8 * 276 + 20 = 90,312 cycles, inside the goal of 93,000 cycles, which leaves
 about 3% over that count. The lag passes alone at 12 columns are 65,536 * 16
-/ 12 = 87,381 cycles. The testbench measures 90,271 cycles (figure
-``record_cycles``, which sign-off reports as ``bench_record_cycles``; run
-``function-2``).
+/ 12 = 87,381 cycles. The testbench measures 90,271 cycles in run
+``function-2`` (figure ``record_cycles``, which sign-off reports as
+``bench_record_cycles``).
 
 Column count
 ~~~~~~~~~~~~
@@ -683,21 +670,22 @@ estimate for these reasons:
   register file is mostly read multiplexers.
 
 Record time scales inversely with the column count, so the record-time goal
-is set for 12 columns (Budgets). No function was cut and no logic padded to reach
-a size.
+is set for 12 columns (Budgets). No function was cut and no logic padded to
+reach a size.
 
 Floorplan
 ~~~~~~~~~
 
 The outline comes from 52% starting utilization (cells and macros over the
-core) with an aspect ratio of at most 1.4. At 12 columns the estimate is about 8,000
-um2 of cells after scan and 9,831 um2 of SRAM, so a core near 34,300 um2.
-Seven macro columns of 16.72 um and four channels of about 22 um take about
-205 um, and the core is close to 205 x 167 um (aspect ratio 1.23), a die of
-about 35,900 um2 with 2.16 um a side for the ring. The specification's goal
-is a die of at most 36,800 um2, which leaves about 5% for the cell area. The
-height stays above about 146 um so that the 323 capture pins fit on the west
-edge above the SRAM row at four M4 tracks a pin.
+core) with an aspect ratio of at most 1.4. At 12 columns the estimate is about
+8,000 um2 of cells after scan and 9,831 um2 of SRAM, so a core near
+34,300 um2. Seven macro columns of 16.72 um and four channels of about 22 um
+take about 205 um, and the core is close to 205 x 167 um (aspect ratio
+1.23), a die of about 35,900 um2 with 2.16 um a side for the ring. The
+specification's goal is a die of at most 36,800 um2, which leaves about 5%
+for the cell area. The height stays above about 146 um so that the 323
+capture pins fit on the west edge above the SRAM row at four M4 tracks a
+pin.
 
 The ten SRAMs stand in one row along the south edge, where there are no pins,
 unrotated (16.72 um wide), so that each pin edge faces a vertical channel of
@@ -763,8 +751,8 @@ Strap pitch
 
 The block's limit is 2.5% static drop on each rail. The grid is designed for
 half of it (8.75 mV of 0.7 V), which leaves room for a placement and tree
-that draw more than route-3's. The resistances come from the derived stack (its RC settings, which the
-sign-off drop analysis also uses):
+that draw more than route-3's. The resistances come from the derived stack
+(its RC settings, which the sign-off drop analysis also uses):
 
 =========  ==============================================
 Layer      Resistance
@@ -786,9 +774,9 @@ The current comes from route-3's workload, whose sign-off power run gives the
 power of each instance. Of 112 mW at TT, 82 mW is in the SRAMs and 30 mW in
 standard cells. The SRAM figure is about 30 mW of Liberty power (about 3 mW a
 macro) plus the specification's 7 mW for each 256x128 and 4 mW for each
-256x64, which the drop analysis adds on top of the Liberty power; that sum is
-pessimistic. The correlator region draws 25.4 mW over 10,870
-um2 (2.3 uW/um2), the record channels 0.3 to 1.0 uW/um2. A rail carries the
+256x64, which the drop analysis adds on top of the Liberty power. That sum is
+pessimistic. The correlator region draws 25.4 mW over 10,870 um2
+(2.3 uW/um2), the record channels 0.3 to 1.0 uW/um2. A rail carries the
 current of the two rows beside it, which is 1.8 uA per um of rail on average in
 the array. The densest rail lies just above the SRAM row over record channel 2
 (y = 87.75 um), among clock-tree and repair buffers, at 22 uA/um over 4 um and
@@ -796,8 +784,8 @@ the array. The densest rail lies just above the SRAM row over record channel 2
 
 A rail fed every L um by its net drops j r L^2 / 8 along its middle span plus
 j L R through the stack at each feed, where j is its current per um, r its
-resistance per um and R the stack. The design point is j = 27.5 uA/um, the densest
-rail of route-3 with 25% added for a new placement and tree. With r = 70.4
+resistance per um and R the stack. The design point is j = 27.5 uA/um, the
+densest rail of route-3 with 25% added for a new placement and tree. With r = 70.4
 ohm/um and R = 35.9 ohm, 8.75 mV allows L = 4.3 um. In the SRAM columns the
 straps of a net then stand 4.18 um apart and in the channels 3.68 um.
 
@@ -902,6 +890,6 @@ the die's 378 windows. The technology LEF has no corner rule for V1, so the
 router does not see them.
 
 Not checked: current density in the single V5 and V6 cuts of the stacks (up
-to 66 uA in a rail stack and 80 uA in an SRAM stack on route-3's workload);
-the kit has no current limits in its technology LEF, and sign-off does not
+to 66 uA in a rail stack and 80 uA in an SRAM stack on route-3's workload).
+The kit has no current limits in its technology LEF, and sign-off does not
 judge current density.
