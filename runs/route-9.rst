@@ -84,14 +84,15 @@ after passes 0 to 8: 30,410, 6,453, 5,672, 365, 40, 4, 3, 3 and 0. Wire
 length 555,264 um (route-7: 556,151 um), 720,465 vias, no antenna
 violation, 18,340 um2 of cells and macros.
 
-ECO stage, stopped
-------------------
+ECO stage
+---------
 
-``make eco`` ran the extraction and the four timing sessions on the routed
-database and was stopped by hand at the start of its route session, so
-that the session could land between runs; the stage has no stamp and runs
-again in full on the next ``make``. What the sessions read on the layout's
-own extraction, and did:
+``make eco`` was first run on the routed database and stopped by hand at the
+start of its route session, so that it could land between runs. It was then
+run again in full (``make eco``, same build folder, commit 680c662, whose
+ECO scripts differ from the first run's only in a check that the route
+session repeats). The four timing sessions gave the same figures and edits
+both times. What they read on the layout's own extraction, and did:
 
 =================  ============================  ==========================
 Session            Worst before                  Edits
@@ -102,10 +103,53 @@ hold, ff           -13.4 ps (374 endpoints       375 hold buffers; 408 new
                    under the 8 ps margin)        or moved cells
 hold, ff, shift    -2.4 ps (55 endpoints)        54 hold buffers
 hold, ss           +17.6 ps                      none, passed through
-route              918 changed nets, wires of    stopped
-                   65,858 others taken up
 =================  ============================  ==========================
+
+The route session (``flow/eco_route.tcl``, 14 threads) took up the wires of
+the 918 changed nets and of 65,858 others and routed the whole design from
+the guides::
+
+    ECO route: 918 nets changed by the sessions, wires of 65858 other nets taken up
+    ECO route: 0 markers after the detailed route
+    [INFO ANT-0002] Found 0 net violations.
+
+Markers after passes 0 to 7: 30,387, 6,512, 5,604, 306, 21, 3, 3 and 0.
+Wire length 555,835 um, 723,420 vias, peak 8.9 GB. The stack-cut session
+then took 421 end cuts out of 419 of the 21,824 rail stacks.
+
+=================  ======
+Step               Took
+=================  ======
+extraction         60 s
+setup, ss          82 s
+hold, ff           201 s
+hold, ff, shift    171 s
+hold, ss           82 s
+route              3,854 s
+stack cuts         34 s
+=================  ======
 
 Setup at ss after detailed routing (+12.2 ps) came out above the last
 global-route report (+10.6 ps), and the route left no slew miss, so the
--32.4 ps of the one-thread probe above did not come to the layout.
+-32.4 ps of the one-thread probe above did not come to the layout. The
+sessions after the first read the nets that earlier sessions changed on
+stale SPEF entries (``STA-1651``, 818 warnings in the shift-mode session and
+912 in the last), as the plan says under ECO stage.
+
+Finish
+------
+
+``make views`` then wrote the final database, GDS and views. The flow's own
+report on its extraction of the final layout (``reports/6_final_ss.rpt``
+and ``6_final_ff.rpt``, func mode)::
+
+    setup WNS (ss)  6.3 ps
+    hold WNS (ss)   18.8 ps
+    setup WNS (ff)  270.6 ps
+    hold WNS (ff)   5.9 ps
+
+So the route of every net took setup at ss from +12.2 ps (what the
+sessions read on the routed layout before their edits) to +6.3 ps, and left
+hold at ff 2.1 ps under the 8 ps margin that the sessions aimed for. The
+abstract came out as before, since pins and grid did not move, and the three
+timing models changed (``make refresh-views``).
