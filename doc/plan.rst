@@ -598,6 +598,8 @@ The sessions, in order:
 ==============  ===========  ==================================================
 Session         Corner       What it mends
 ==============  ===========  ==================================================
+skew            ss           clock gates with a register over 39 ps after the
+                             mean of clk's registers (port skew, 8 ps margin)
 setup           ss           slew and load limits (repair_design), then setup,
                              5 ps margin
 hold            ff           hold in the func mode, 8 ps margin
@@ -623,6 +625,22 @@ broken kept its cut (run eco-3, a trial on that database). The cells' V1
 comes from their layouts in the kit (``scripts/cell_cuts.py``), since their
 LEF obstructions leave some out (SDFHx1 has 15 V1 cuts in its layout and 11
 in its LEF).
+
+The skew session mends port skew that the routes added after the tree
+stage's balance step. That step delays early gates with BUFx2 chains, judged
+on placement wires, up to the 75th percentile of the registers' arrivals (see
+Clock tree). On route-9's routed layout the register file's read-data gate,
+delayed there by one buffer, came 51 ps after the mean, and sign-off read
+51.2 ps of port skew against 47.1 ps. The session reads the routed
+extraction at ss. A gate of clk whose latest register lies more than 39 ps
+after the mean of clk's registers loses buffers of its delay chain, nearest
+first, as many as their measured delay keeps within the lateness of the
+gate's mean arrival (``flow/clock_skew.tcl``). It comes first, since the
+hold and setup sessions must see the paths at the trimmed gates as they
+end up. On route-9 it took one buffer each from two gates (24.7 and
+25.3 ps). The AXI clock's gates are left alone, because their registers are
+judged against their own mean, where sign-off read 9.2 ps of port skew
+against 94.1 ps.
 
 ``flow/eco.tcl`` also has a clock session (``STEP=clock``,
 ``flow/clock_eco.tcl``) that gives the tree stage's leaf-net mend (see Clock

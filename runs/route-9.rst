@@ -153,3 +153,48 @@ sessions read on the routed layout before their edits) to +6.3 ps, and left
 hold at ff 2.1 ps under the 8 ps margin that the sessions aimed for. The
 abstract came out as before, since pins and grid did not move, and the three
 timing models changed (``make refresh-views``).
+
+Sign-off of slack, clocks and electrical (signoff-9a)
+------------------------------------------------------
+
+``signoff run signoff/mpie.toml --only slack,clocks,electrical -j 8`` on
+this final layout, into its own folder, took 21 minutes beside a flow run.
+Its lines::
+
+    fail pending/slew/*: nothing fails under the pending row mpie:electrical:slew/*: remove the row
+    fail pending/hold/*: nothing fails under the pending row mpie:slack:hold/*: remove the row
+    fail pending/setup/*: nothing fails under the pending row mpie:slack:setup/*: remove the row
+    fail port_skew/func/SS/clk: 0.051171 ns (at most 0.04706), u_regs.rd_data[19]$_DFFE_PP_/CLK at 0.486, mean 0.4348; 2 of 405 port registers over
+    figures: period_ns=0.9412 setup_slack_ns=0.008368 hold_slack_ns=0.004827
+
+Setup (+8.4 ps), hold (+4.8 ps) and slew met in both modes at every
+corner, so the ECO stage's sessions and its route of every net closed the
+three misses of signoff-7. Port skew at SS missed by 4.1 ps (51.2 ps, from
+57.7 ps in signoff-7); at TT and FF it met (37.2 and 29.3 ps), and the AXI
+clock's met at 9.2 ps against 94.1 ps. Clock pin slew at TT was 39.7 ps.
+
+The late registers, by a probe on the flow's extraction of the final
+layout at ss (mean of clk's registers 467.9 ps; sign-off's is lower, the
+lateness agrees within 0.2 ps):
+
+===============================  =========  ===========  =================
+Gate                             Registers  Mean after   Delay buffers of
+                                            the mean     the balance step
+===============================  =========  ===========  =================
+``u_sequencer.clock_gate_1``     31         52.4 ps      none
+``u_regs.clock_gate_5``          32         51.0 ps      1
+``u_regs.clock_gate_3``          8          50.6 ps      none
+``u_regs.clock_gate_4``          8          45.5 ps      none
+``u_sequencer.clock_gate_0``     32         40.6 ps      1
+===============================  =========  ===========  =================
+
+The port registers over the limit sit below ``u_regs.clock_gate_5`` (the
+register file's read data). At the tree stage that gate was 6.7 ps after the
+mean on placement wires and 11 ps before the balance step's target (the
+75th percentile of arrivals), and the step gave it one BUFx2 (tree log:
+``u_regs.clock_gate_5, 32 registers, 507.4 ps to 534.3 ps with 1 delay
+buffers``, mean 500.7 ps). The routes added about 17 ps more, which took
+it past the limit. The other late gates hold no port register by
+sign-off's count. The fix is the ECO stage's skew session
+(``flow/clock_skew.tcl``), which takes that buffer off on the routed
+extraction, run as eco-7.
