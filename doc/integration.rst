@@ -10,15 +10,12 @@ long-span canceller abuts the east edge, and the register bus and the clock,
 reset and test pins come in from the north. The ten SRAMs stand in one row
 along the south edge, which has no pins.
 
-The block is not signed off. The layout figures below are those of the
-seventh routed layout (run ``route-7``), which has 12 correlator columns and
-the RTL frozen at commit 56449da, finished without the ECO stage's timing
-sessions. It misses port skew (57.7 ps against 47.1 ps on 8 of 404 port
-registers), setup at SS by 4.0 ps, hold at FF by 11.8 ps and signal slew on
-8 pins (run ``signoff-7``). The views under ``views/`` are that layout's,
-and they take precedence over the numbers here (see Views). route-7 has
-route-4's floorplan, pins, grid, placement and scan chains, so the figures
-read from route-4's databases below hold for it too.
+The block is signed off in run ``signoff-9``: the RTL of commit 74cd5b0 on
+its ninth routed layout (run ``route-9``), finished by the ECO stage of run
+``eco-7``. The views under ``views/`` are that layout's, and they take
+precedence over the numbers here (see Views). route-9 keeps route-4's
+floorplan, pins and grid, so the figures read from route-4's databases
+below hold for it too. Placement, tree and scan chains are route-9's own.
 
 Outline and placement
 ---------------------
@@ -110,8 +107,9 @@ Sign-off feeds every M7 pin shape along its whole length, which takes the
 chip grid to land on the straps all over the block. The grid is designed for
 half of the limit (8.75 mV of 0.7 V), which leaves the other half to the chip
 grid and a margin for a placement and clock tree that draw more than the ones
-it was sized on. In route-7 the drop is at most 0.74% (5.21 mV) on the worse
-rail (run ``signoff-7``). The chip grid's own drop up to the M7 pins adds to
+it was sized on. In route-9 the drop is at most 1.16% (8.12 mV) on VSS and
+0.68% (4.79 mV) on VDD (run ``signoff-9``), the worst beside the SRAM clock
+buffers along the top of the SRAM row. The chip grid's own drop up to the M7 pins adds to
 these figures. The drop rests on the specification's SRAM power (7 mW for
 each 256x128 macro and 4 mW for each 256x64) and on a typical-only SRAM
 model, so it is an estimate.
@@ -138,15 +136,15 @@ Port budgets count from the mean clock arrival at the block's registers, so
 the chip's tree must balance ``clk`` at the block pin against the neighbours'
 registers with the block's insertion delay in mind. The delay from the
 ``clk`` pin to the registers (rising edge, ``scripts/clock_report.tcl`` on
-route-7's final database and its SPEF, an estimate) is:
+route-9's final database and its SPEF, an estimate) is:
 
-======  ==============================  ==============================
-Model   Earliest                        Latest
-======  ==============================  ==============================
-ss      395 ps                          529 ps
-tt      287 ps                          391 ps
-ff      227 ps                          315 ps
-======  ==============================  ==============================
+======  ==============  ==============  ==============
+Model   Earliest        Mean            Latest
+======  ==============  ==============  ==============
+ss      344 ps          438 ps          492 ps
+tt      252 ps          322 ps          364 ps
+ff      200 ps          257 ps          292 ps
+======  ==============  ==============  ==============
 
 Resets
 ------
@@ -210,13 +208,13 @@ length change with every layout. The flops are cut by x into sixteen groups
 of equal count, one for each pin pair, and each chain runs south and back
 north through its group, branch by branch of the clock tree. Every link goes
 from a flop's QN output to the next SI, so a chain with an odd number of
-flops inverts. In route-4 the 6,887 scan flops form these chains:
+flops inverts. In route-9 the 6,889 scan flops form these chains:
 
 ==============================  ======  ==============
 Chains                          Flops   Polarity
 ==============================  ======  ==============
-0, 1, 3, 5, 7, 8, 10, 12, 14    430     non-inverting
-2, 4, 6, 9, 11, 13, 15          431     inverting
+0, 2, 4, 6, 9, 11, 13           430     non-inverting
+1, 3, 5, 7, 8, 10, 12, 14, 15   431     inverting
 ==============================  ======  ==============
 
 A full load therefore takes 431 shift cycles. An inverting chain delivers at
@@ -264,23 +262,24 @@ tables on the outputs, the pin capacitances and the insertion delay of
 ``clk``. VDD and VSS are pg_pins. The AXI ports carry no arcs, because aclk
 is generated inside the block and the model can relate arcs only to a clock on
 a port. For the same reason a scan port gets no arcs where its chain starts or
-ends on an aclk flop, which in route-4 is the case at both ends of chains 3
-to 6. These ports are integrated from their budgets above.
+ends on an aclk flop, which in route-9 is the case at the inputs of chains 3
+to 6 and the outputs of chains 3, 5 and 6. These ports are integrated from their budgets above.
 
 Power
 -----
 
-All figures are at TT, from the sign-off run of route-7 (``signoff-7``) and,
-for idle, from ``scripts/idle_power.sh`` on the same layout.
+All figures are at TT, from the sign-off run of route-9's final layout
+(``signoff-9``) and, for idle, from ``scripts/idle_power.sh`` on the same
+layout in the same ``make signoff``.
 
 ======================================  ==========================================
 Figure                                  Value
 ======================================  ==========================================
-workload, whole block                   104.1 mW
+workload, whole block                   104.3 mW
 of which SRAMs                          82.0 mW
-of which standard cells                 22.1 mW
-idle, standard cells                    2.15 mW
-idle to workload, standard cells        9.8% (limit 15%)
+of which standard cells                 22.3 mW
+idle, standard cells                    2.40 mW
+idle to workload, standard cells        10.8% (limit 15%)
 ======================================  ==========================================
 
 The workload is the testbench's sustained run. The SRAM figure is their

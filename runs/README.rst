@@ -5,43 +5,46 @@ Each run that decided something has a record in this folder. Slack is setup
 at ss (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty). Area is standard-cell
 area without the macros (9,831 um2).
 
-============  ==============  ==============  ========  =========  ======  ===========  =====  =========  ======================
-Run           Commit (RTL)    Stage reached   WNS (ps)  TNS (ps)   Hold    Overflow     DRC    Area um2   Record
-============  ==============  ==============  ========  =========  ======  ===========  =====  =========  ======================
-synth-1       c55a83e         synthesis       n/a       n/a        n/a     n/a          n/a    8,397      ``synth.rst``
-place-1       c55a83e         placement       -28.6     -116.9     n/a     n/a          n/a    9,040      ``place.rst``
-synth-2       b779041         synthesis       +38       0          n/a     n/a          n/a    8,415      ``synth.rst``
-place-2       b779041         placement       +0.5      0.0        n/a     0.18% tiles  n/a    9,136      ``place.rst``
-function-1    2de1113         RTL checks      n/a       n/a        n/a     n/a          n/a    n/a        ``function-1.rst``
-cts-1         b779041         global route    +1.7      0.0        +10.0   0            n/a    n/a        ``cts-1.rst``
-route-1       b779041         sign-off        -0.6      -1.7       -9.2    n/a          3      9,718      ``route-1.rst``
-signoff-1     b779041         sign-off        -0.6      -1.7       -9.2    n/a          3      9,718      ``signoff-1.rst``
-gatelevel-1   b779041         own checks      n/a       n/a        n/a     n/a          n/a    n/a        ``gatelevel-1.rst``
-route-2       b779041         sign-off        +1.3      0.0        -0.9    0            0      10,145     ``route-2.rst``
-route-3       b779041         sign-off        +10.4     0.0        -4.4    0            0      10,131     ``route-3.rst``
-eco-trial-1   b779041         ECO, stopped    n/a       n/a        +5.1    n/a          2.3 M  n/a        ``eco-trial-1.rst``
-synth-3       56449da         synthesis       n/a       n/a        n/a     n/a          n/a    7,164      ``synth.rst``
-function-2    56449da         RTL checks      n/a       n/a        n/a     n/a          n/a    n/a        ``function-2.rst``
-place-3       56449da         placement       +1.5      0.0        n/a     n/a          n/a    8,072      ``cts-2.rst``
-cts-2         56449da         tree, tests     n/a       n/a        -46.0   n/a          n/a    n/a        ``cts-2.rst``
-eco-trial-2   b779041         ECO on route-3  n/a       n/a        +3.9    n/a          64     n/a        ``eco-trial-2.rst``
-route-4       56449da         detailed route  +10.1     0.0        +3.7    0            0      8,501      ``route-4.rst``
-signoff-4     56449da         sign-off        +4.3      0.0        -11.3   n/a          87     8,375      ``signoff-4.rst``
-eco-3         56449da         ECO on route-4  n/a       n/a        n/a     n/a          0      n/a        ``eco-3.rst``
-route-5       56449da         ECO, stopped    +0.9      0.0        -11.4   0            20,813 n/a        ``route-5.rst``
-cts-3         56449da         global route    +10.6     0.0        +3.3    0            n/a    n/a        ``cts-3.rst``
-route-6       56449da         ECO, stopped    +0.9      0.0        -11.4   0            134    8,501      ``route-6.rst``
-eco-4         56449da         ECO hold trial  n/a       n/a        -11.4   n/a          7      n/a        ``eco-4.rst``
-eco-5         56449da         ECO hold trial  n/a       n/a        -11.4   n/a          2      n/a        ``eco-5.rst``
-route-7       56449da         sign-off        -4.0      -5.5       -11.8   0            0      8,375      ``route-7.rst``
-function-3    74cd5b0         RTL checks      n/a       n/a        n/a     n/a          n/a    n/a        ``function-3.rst``
-signoff-7     56449da         sign-off        -4.0      -5.5       -11.8   n/a          0      8,375      ``signoff-7.rst``
-eco-6         56449da         ECO on route-7  +13.5     0.0        +2.3    n/a          0      n/a        ``eco-6.rst``
-route-8       74cd5b0         global route,   +0.7      0.0        -51.1   0            n/a    n/a        ``route-8.rst``
+============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
+Run           Commit (RTL)    Stage reached   WNS (ps)  TNS (ps)   Hold    Overflow     DRC         Area um2   Record
+============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
+synth-1       c55a83e         synthesis       n/a       n/a        n/a     n/a          n/a         8,397      ``synth.rst``
+place-1       c55a83e         placement       -28.6     -116.9     n/a     n/a          n/a         9,040      ``place.rst``
+synth-2       b779041         synthesis       +38       0          n/a     n/a          n/a         8,415      ``synth.rst``
+place-2       b779041         placement       +0.5      0.0        n/a     0.18% tiles  n/a         9,136      ``place.rst``
+function-1    2de1113         RTL checks      n/a       n/a        n/a     n/a          n/a         n/a        ``function-1.rst``
+cts-1         b779041         global route    +1.7      0.0        +10.0   0            n/a         n/a        ``cts-1.rst``
+route-1       b779041         sign-off        -0.6      -1.7       -9.2    n/a          3           9,718      ``route-1.rst``
+signoff-1     b779041         sign-off        -0.6      -1.7       -9.2    n/a          3           9,718      ``signoff-1.rst``
+gatelevel-1   b779041         own checks      n/a       n/a        n/a     n/a          n/a         n/a        ``gatelevel-1.rst``
+route-2       b779041         sign-off        +1.3      0.0        -0.9    0            0           10,145     ``route-2.rst``
+route-3       b779041         sign-off        +10.4     0.0        -4.4    0            0           10,131     ``route-3.rst``
+eco-trial-1   b779041         ECO, stopped    n/a       n/a        +5.1    n/a          2.3 M       n/a        ``eco-trial-1.rst``
+synth-3       56449da         synthesis       n/a       n/a        n/a     n/a          n/a         7,164      ``synth.rst``
+function-2    56449da         RTL checks      n/a       n/a        n/a     n/a          n/a         n/a        ``function-2.rst``
+place-3       56449da         placement       +1.5      0.0        n/a     n/a          n/a         8,072      ``cts-2.rst``
+cts-2         56449da         tree, tests     n/a       n/a        -46.0   n/a          n/a         n/a        ``cts-2.rst``
+eco-trial-2   b779041         ECO on route-3  n/a       n/a        +3.9    n/a          64          n/a        ``eco-trial-2.rst``
+route-4       56449da         detailed route  +10.1     0.0        +3.7    0            0           8,501      ``route-4.rst``
+signoff-4     56449da         sign-off        +4.3      0.0        -11.3   n/a          87          8,375      ``signoff-4.rst``
+eco-3         56449da         ECO on route-4  n/a       n/a        n/a     n/a          0           n/a        ``eco-3.rst``
+route-5       56449da         ECO, stopped    +0.9      0.0        -11.4   0            20,813      n/a        ``route-5.rst``
+cts-3         56449da         global route    +10.6     0.0        +3.3    0            n/a         n/a        ``cts-3.rst``
+route-6       56449da         ECO, stopped    +0.9      0.0        -11.4   0            134         8,501      ``route-6.rst``
+eco-4         56449da         ECO hold trial  n/a       n/a        -11.4   n/a          7           n/a        ``eco-4.rst``
+eco-5         56449da         ECO hold trial  n/a       n/a        -11.4   n/a          2           n/a        ``eco-5.rst``
+route-7       56449da         sign-off        -4.0      -5.5       -11.8   0            0           8,375      ``route-7.rst``
+function-3    74cd5b0         RTL checks      n/a       n/a        n/a     n/a          n/a         n/a        ``function-3.rst``
+signoff-7     56449da         sign-off        -4.0      -5.5       -11.8   n/a          0           8,375      ``signoff-7.rst``
+eco-6         56449da         ECO on route-7  +13.5     0.0        +2.3    n/a          0           n/a        ``eco-6.rst``
+route-8       74cd5b0         global route,   +0.7      0.0        -51.1   0            n/a         n/a        ``route-8.rst``
                               stopped
-cts-4         74cd5b0         tree, trial     n/a       n/a        -56.0   n/a          n/a    n/a        ``cts-4.rst``
-route-9       74cd5b0         ECO, stopped    +12.2     0.0        -13.4   0            0      n/a        ``route-9.rst``
-============  ==============  ==============  ========  =========  ======  ===========  =====  =========  ======================
+cts-4         74cd5b0         tree, trial     n/a       n/a        -56.0   n/a          n/a         n/a        ``cts-4.rst``
+route-9       74cd5b0         ECO, stopped    +12.2     0.0        -13.4   0            0           n/a        ``route-9.rst``
+signoff-9a    74cd5b0         slack, clocks   +8.4      0.0        +4.8    n/a          n/a         n/a        ``route-9.rst``
+eco-7         74cd5b0         views           +11.9     0.0        +5.1    n/a          0           n/a        ``eco-7.rst``
+signoff-9     74cd5b0         sign-off        +14.3     0.0        +4.6    n/a          0           8,416      ``signoff-9.rst``
+============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
 on the RTL before the solver change; place-2's overflow is the routability
@@ -112,6 +115,16 @@ sessions' inputs on the routed layout's extraction (setup at ss, hold at
 ff), its overflow the global route's and its DRC figure the detailed
 router's markers.
 
-The layout picture ``mpie_final.png`` is route-7's final database
-(signoff-7), and ``route-7_congestion.png`` the congestion map of route-7's
-last global route; ``route-9_congestion.png`` is route-9's.
+route-9 was then finished: its ECO stage routed the whole design to no
+marker, and signoff-9a is the sign-off run of slack, clocks and electrical
+on that final layout (port skew 51.2 ps against 47.1 ps, every other item
+met). eco-7 is the ECO stage again on route-9's routed database, with the
+skew session first, through finish and views; its slack and hold are the
+flow's own report on the final layout. signoff-9 is the whole ``make
+signoff`` on eco-7's layout, SIGNOFF PASS; its figures are sign-off's, DRC
+the deck's judged markers.
+
+The layout picture ``mpie_final.png`` is eco-7's final database
+(signoff-9), ``route-7_congestion.png`` the congestion map of route-7's last
+global route, and ``route-9_congestion.png`` route-9's, which eco-7 and
+signoff-9 share.

@@ -25,7 +25,7 @@ clock nets on their stale entries:
 =================  ===========================  ===========================
 Session            eco-7                        route-9's ECO stage
 =================  ===========================  ===========================
-skew, ss           2 delay buffers taken, 167 s none (no such session)
+skew, ss           2 delay buffers taken        no such session
 setup, ss          +12.2 ps, passed through     +12.2 ps, passed through
 hold, ff           -13.4 ps, 425 hold buffers   -13.4 ps, 375 hold buffers
 hold, ff, shift    -1.3 ps, 43 hold buffers     -2.4 ps, 54 hold buffers

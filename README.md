@@ -11,72 +11,48 @@ about 60,000 standard cells after synthesis and ten SRAM macros.
 
 ![routed mpie](runs/mpie_final.png)
 
-The design is **not signed off**. Its last whole sign-off run, signoff-7,
-judged route-7's layout of the RTL frozen at 56449da, finished without the
-ECO stage's timing sessions: 26 groups pass, among them DRC, LVS, routing,
-static drop, power, equivalence, gatesim and mutants, and every project
-script passes. The misses, each in `signoff/pending`: port skew (57.7 ps
-against 47.1 ps), setup at SS (-4.0 ps), hold (-11.8 ps at FF), signal slew
-on 8 pins, and the record group. The flow has since taken a fix for each,
-which no sign-off run has judged yet: the tree stage takes delay buffers
-above branches that its leaf-net mend left late (port skew), every SRAM
-clock trunk has a repeater every 60 um, and the ECO stage edits in every
-session and then routes the whole design once (on route-7, run eco-6, no
-setup, hold or slew miss by the flow's own extraction). route-9, the fixed
-RTL (74cd5b0) through the current flow of commit 5b243c7, routed with no
-marker and was stopped at the start of its ECO route session (setup +12.2 ps
-at SS, hold -13.4 ps at FF on its own extraction before the ECO's 429 hold
-buffers); `make signoff` has not finished on it. See Status.
+`make signoff` gives **SIGNOFF PASS** on `mpie`, with every project check
+passing, in run signoff-9: the RTL of commit 74cd5b0 through the flow of
+commit bd32185, in a build folder whose stages through the detailed route
+were made by run route-9 at the same flow content. The same `make signoff`
+from a clean checkout with an empty build folder has not been run yet, so
+release 1.0 is not made. Every figure below comes from signoff-9 unless its
+row names another run. Hold at the SRAM pins, the drop and the power rest on
+the fakeram's typical-only view and are estimates.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; the run table
-(`runs/README.rst`) gives the commit of each run. Hold at the SRAM pins, the
-drop and the power rest on the fakeram's typical-only view and are
-estimates.
-
 | Target | Limit (source) | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (specification) | -4.0 ps setup slack at SS, 2 endpoints (`u_solver.multiplier_a_q[13]` to `u_mult_a.sum_q[26]`), the worst of every mode and corner after extraction | `signoff-7` |
-| Hold at SS and FF | 8 ps uncertainty (specification) | -11.8 ps at FF, 29 endpoints in the func mode and 40 in the shift mode; -4.6 ps at SS | `signoff-7` |
-| Port registers | within 5% of the period (47 ps) of the mean arrival (sign-off) | 57.7 ps, 8 of 404 over | `signoff-7` |
-| Clock pin slew | at most 60 ps at TT (sign-off) | 34.9 ps, none over | `signoff-7` |
-| Record time, 12 columns, k = 0, 8 iterations | at most 93,000 cycles (locked goal) | 90,271 cycles (`bench_record_cycles`) | `signoff-7` |
-| Solver gap between sweeps | at most 20 cycles (specification) | not measured by a run; an RTL assertion in the solver states the 20-cycle bound | none |
-| Standard cells | about 48,000 (specification; the size check allows 72,000 after synthesis) | 60,344 after synthesis by its statistics, 60,286 by sign-off's count (see the plan, Column count); 64,907 in the final layout, of which 3,051 hold buffers and 899 clock-tree buffers | `signoff-7`, `route-7` |
-| Die area | at most 36,800 um2 (locked goal) | 35,714 um2 (209.6 x 170.4 um) | `signoff-7` |
-| Outline | aspect ratio at most 1.4, 52% starting utilization (specification) | 205.3 x 166.1 um core (1.24), 51.9% at the start, 53.8% final | `route-4`, `signoff-7` |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (specification) | +14.3 ps setup slack at SS (`u_solver.lane_select_q[2][1]` to `u_solver.lag_wdata[95]`), the worst of every mode and corner after extraction | `signoff-9` |
+| Hold at SS and FF | 8 ps uncertainty (specification) | +4.6 ps at FF (`u_solver.lag_wdata[19]` to `u_lag_0`), +13.1 ps at TT, +16.7 ps at SS, both modes | `signoff-9` |
+| Port registers | within 5% of the period (47.1 ps) of the mean arrival (sign-off) | 37.3 ps at SS, none of 405 over; aclk 7.8 ps against 94.1 ps | `signoff-9` |
+| Clock pin slew | at most 60 ps at TT (sign-off) | 38.8 ps, none over | `signoff-9` |
+| Record time, 12 columns, k = 0, 8 iterations | at most 93,000 cycles (locked goal) | 90,271 cycles (`bench_record_cycles`) | `signoff-9` |
+| Solver gap between sweeps | at most 20 cycles (specification) | results of a block at most 272 cycles apart at the result port in every bench run, against the testbench's bound of 256 + 20; the solver's RTL asserts the 20-cycle bound | `signoff-9` |
+| Standard cells | about 48,000 (specification; the size check allows 72,000 after synthesis) | 60,282 after synthesis by sign-off's count, 56,960 without buffers and ties (see the plan, Column count); 65,489 in the final layout, of which 3,585 hold buffers and 888 clock-tree buffers | `signoff-9` |
+| Die area | at most 36,800 um2 (locked goal) | 35,714 um2 (209.6 x 170.4 um) | `signoff-9` |
+| Outline | aspect ratio at most 1.4, 52% starting utilization (specification) | 205.3 x 166.1 um core (1.24), 51.9% at the start, 53.9% final | `route-4`, `signoff-9` |
 | Power grid | M1 rails, M6 and M7 straps (specification) | M1 rails, 104 M7 straps of 0.288 um, 14 M6 ties and an M6/M7 ring; 9.2% of M6 and 22.7% of M7 tracks | `route-4` |
-| SLVT share | at most 35% of instances (specification) | 0.6% (370 of 64,907) | `signoff-7` |
-| Static IR drop | at most 2.5% per rail (specification) | 0.74% on the worst rail | `signoff-7` |
-| Idle standard-cell power | at most 15% of full load (specification) | 9.8% (2.15 mW against 22.07 mW, `scripts/idle_power.sh`, TT) | `signoff-7` |
-| Power on the workload | | 104 mW at TT, of which 82 mW in the SRAMs (Liberty plus the specification's 7 and 4 mW a macro) | `signoff-7` |
-| Layers | signals M1 to M7, no M8, M9 or upper vias in the GDS (specification) | none in `6_final.gds` (`scripts/check_gds_layers.py`) | `signoff-7` |
-| DRC | no class of error beyond a stock block's (specification) | none judged (76 of 378 windows) | `signoff-7` |
-| Scan | 16 chains, each shifts (specification) | 16 chains of 430 and 431 flops pass (`scripts/scan_shift.sh`) | `signoff-7` |
-| Testbench | every run passes (sign-off) | 11 of 11 runs on the frozen RTL and on both netlists (signoff-7); 12 of 12 with the W1 and W2 runs on the fixed RTL (function-3) | `signoff-7`, `function-3` |
-| Coverage | 90% of lines and branches (sign-off) | 99.75% of lines, 98.7% of branches on the fixed RTL | `function-3` |
-| Mutants | 85% of 30, 70% of 20 in control (sign-off) | 29 of 30, 19 of 20 on the fixed RTL; 2 survivors reasoned in run function-3 | `function-3` |
+| SLVT share | at most 35% of instances (specification) | 0.6% (388 of 65,489, `scripts/slvt_share.tcl`) | `signoff-9` |
+| Static IR drop | at most 2.5% per rail (specification) | 1.16% on VSS, 0.68% on VDD | `signoff-9` |
+| Idle standard-cell power | at most 15% of full load (specification) | 10.8% (2.40 mW against 22.22 mW, `scripts/idle_power.sh`, TT) | `signoff-9` |
+| Power on the workload | | 104.3 mW at TT, of which 82.0 mW in the SRAMs (Liberty plus the specification's 7 and 4 mW a macro) | `signoff-9` |
+| Layers | signals M1 to M7, no M8, M9 or upper vias in the GDS (specification) | none in `6_final.gds` (`scripts/check_gds_layers.py`) | `signoff-9` |
+| DRC | no class of error beyond a stock block's (specification) | none judged (76 of 378 windows) | `signoff-9` |
+| Scan | 16 chains, each shifts (specification) | 16 chains of 430 and 431 flops (6,889 in all) shift their pattern (`scripts/scan_shift.sh`) | `signoff-9` |
+| Testbench | every run passes (sign-off) | 12 of 12 runs on the RTL and on both netlists | `signoff-9` |
+| Coverage | 90% of lines and branches (sign-off) | 99.75% of lines, 98.7% of branches | `signoff-9` |
+| Mutants | 85% of 30, 70% of 20 in control (sign-off) | 29 of 30, 19 of 20; the 2 survivors are reasoned in run function-3 | `signoff-9` |
 
 ## Status
 
-The figures of the targets table come from route-7 (`runs/route-7.rst`) and
-its whole sign-off run signoff-7 (`runs/signoff-7.rst`): the flow of commit
-deb2cd7 on the RTL of commit 56449da, built by `make route` (synthesis to
-placement from route-6's build folder of commit 585c0f3, whose stamps were
-still valid), then finished by hand with the ECO stage's stack-cut session
-alone, because its timing sessions did not route clean. The testbench,
-coverage and mutant figures of the fixed RTL come from run function-3.
-
-RTL freeze: the RTL is frozen at commit 74cd5b0. It was frozen at 56449da,
-which set `NUM_COLUMNS` to 12, until two faults of the register file's
-window index (design review rows W1 and W2), found by reading the RTL, got
-failing runs (`window_race` and `reset_window`) and then the fix of commit
-74cd5b0. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit message. No finished layout
-of the fixed RTL exists yet (route-8 stopped at global route, route-9 in its
-ECO stage), so the committed views and every layout figure
-are of 56449da's RTL.
+The RTL is frozen at commit 74cd5b0. It was frozen at 56449da, which set
+`NUM_COLUMNS` to 12, until two faults of the register file's window index
+(design review rows W1 and W2), found by reading the RTL, got failing runs
+(`window_race` and `reset_window`) and then the fix of commit 74cd5b0. After
+the freeze an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
 Closed:
 
@@ -86,60 +62,36 @@ Closed:
 - Reference model and its test cases (`model/`, `tests/cases/`).
 - The full RTL at 12 columns, tested at 12, 16 and 20 columns; testbench,
   coverage and mutants, with the idle scenario (`+test=idle`) inside the
-  top-level testbench, and the W1 and W2 runs, which failed on the frozen
-  RTL and pass on the fixed one (function-3).
+  top-level testbench, and the W1 and W2 runs.
 - Synthesis that keeps every register element's name, so the rtl check
   pairs every register.
-- Floorplan at 52% from the 12-column netlist, the grid on M1, M6 and M7
-  only, placement, branch-aware scan stitching, a tree with mended leaf
-  nets, balanced gated branches and early record SRAM clocks, repair in
-  both modes and routing with no marker and no global-route overflow
-  (congestion map in `runs/route-7_congestion.png`), all by `make`. Hold
-  buffers fell from 11,644 (route-3) to 3,051.
-- Clock pin slew: 34.9 ps at TT, none over 60 ps (signoff-7; route-4 had
-  119.4 ps on 43 pins). The tree stage now mends leaf nets whose sinks
-  spread over 20 um or whose buffer the legalizer left over 10 um away.
-- The DRC deck's V1.S.3 rule, where signal V1s met the rail stacks: the ECO
-  stage's stack-cut session leaves no marker (signoff-7; route-4 had 87).
-- On route-7 (signoff-7): routing, LVS, DRC, static drop, power, placement,
-  grid, macros, parasitics, corners, constrained paths, exceptions, sdc,
-  size, equiv, rtl, structure, crossings, gatesim, goals and the committed
-  views (`rebuilt`), and every project script.
+- The flow by `make`: floorplan at 52% from the 12-column netlist, the grid
+  on M1, M6 and M7 only, placement, branch-aware scan stitching, a tree with
+  mended leaf nets, balanced gated branches, repeated SRAM clock trunks and
+  early SRAM clocks, repair in both modes, routing with no marker and no
+  global-route overflow (congestion map in `runs/route-9_congestion.png`),
+  the ECO stage (skew, setup and hold sessions, a route of every net, the
+  rail stacks' end cuts), finish and the hand-off views.
+- Sign-off: SIGNOFF PASS in signoff-9 with an empty `signoff/pending`, and
+  every project check passing on the same layout (`runs/signoff-9.rst`).
+  Port skew, setup, hold and slew, the misses of signoff-7, are met: the ECO
+  stage's sessions and its route of every net closed setup, hold and slew
+  (signoff-9a on route-9), and its skew session took port skew from 51.2 ps
+  to 37.3 ps (eco-7).
+- Hold buffers: 3,585 (route-3 had 11,644), 41 of them at SRAM inputs.
 
-Open (each in `signoff/pending` with its figure, unless said):
+Open:
 
-- `make signoff` has not finished on the current flow (not a sign-off
-  item). route-8 (the fixed RTL from synthesis) was stopped at its global
-  route, where an SRAM's 208 um clock trunk moved that SRAM's clock by
-  65 ps between two global routes (`runs/route-8.rst`); the tree stage now
-  puts repeaters along every trunk (`runs/cts-4.rst`). route-9 ran the
-  current flow from the tree on, routed with no marker, and was stopped at
-  the start of its ECO route session (`runs/route-9.rst`). Next: its ECO
-  stage (about 75 minutes), finish and views, `make refresh-views`, `signoff/pending` set to the
-  misses that a `--only slack,clocks,electrical` run finds, then `make
-  signoff SIGNOFF_ARGS=--record` from a clean checkout.
-- Setup at SS: -4.0 ps on 2 endpoints, and signal slew on 8 pins of one
-  25-load net (signoff-7); the ECO setup session mends both (eco-6: +13.5 ps
-  at SS, no slew miss, after its route).
-- Hold: -11.8 ps at FF, 29 endpoints in the func mode and 40 in the shift
-  mode, -4.6 ps at SS (signoff-7); the ECO hold sessions mend them (eco-6:
-  +3.9 ps at FF, +2.3 ps at TT after its route).
-- Port skew: 57.7 ps against 47.1 ps, 8 of 404 port registers (signoff-7;
-  route-4 passed at 45.5 ps). The register-file branch's registers arrived
-  58 to 70 ps after the mean, because the tree stage's leaf-net mend
-  lengthened that branch after the tree builder had balanced it. The tree
-  stage now takes delay buffers from the chain above a late branch
-  (route-8's tree: from 70.3 to 23.5 ps after the mean at ss on placement
-  wires).
-- The record check holds route-3's figures until a whole run with
-  `--record` renews them.
+- Release 1.0: `make signoff` from a clean checkout with an empty build
+  folder, then the release run of sign-off. From empty the flow takes about
+  five hours on this machine. A partial run of that kind at commit 680c662,
+  in another folder, gave global-route reports and a first detailed-route
+  pass identical to route-9's before it was stopped.
 - Two mutant survivors whose change shows neither at the ports nor at the
   SRAM pins (`runs/function-3.rst`).
 - The static drop is judged with every M7 strap fed along its length; the
   chip's landing pattern on the straps has not been modelled (integration
   notes, Not checked).
-- Release 1.0 is not made: no `make signoff` of a clean checkout has
-  finished.
 
 The design is flat, and its SDC sets no clock-path transition limit.
 
