@@ -120,5 +120,15 @@ layout:
 
 Not run: the deck ran on 76 of the die's 378 windows, as sign-off draws
 them. ``make signoff`` from a clean checkout with an empty build folder has
-not been run on this commit; this run used the build folder whose stages
+not finished on this flow; this run used the build folder whose stages
 through the detailed route were made by route-9.
+
+A ``make views`` of a clean clone of commit 680c662 in another folder under
+``/var/cache``, with an empty build folder (niced, beside route-9's ECO
+stage and eco-7), was stopped in its detailed route, since that commit's
+ECO stage lacks the skew session. Its stamps differ from route-9's because
+the keys take the checkout's path, but up to there it repeated route-9: a
+byte-equal synthesis netlist, global-route reports equal line for line but
+for run times, the same stuck hold session at ff (one scan link at
++2.894 ps for over 200 iterations), and markers of 30,410, 6,453, 5,672 and
+365 after the first four detailed-route passes, as in route-9.

@@ -82,11 +82,14 @@ Closed:
 
 Open:
 
-- Release 1.0: `make signoff` from a clean checkout with an empty build
-  folder, then the release run of sign-off. From empty the flow takes about
-  five hours on this machine. A partial run of that kind at commit 680c662,
-  in another folder, gave global-route reports and a first detailed-route
-  pass identical to route-9's before it was stopped.
+- Release 1.0 is not made: no `make signoff` from a clean checkout with an
+  empty build folder has finished, and the release run of sign-off
+  (`--release`) has not been made. From empty the flow takes about five
+  hours on this machine. A partial run of that kind at commit 680c662, whose
+  flow through the route stage is the current one, gave the same synthesis
+  netlist, the same global-route reports and the same marker counts in the
+  first four detailed-route passes as route-9 before it was stopped
+  (`runs/signoff-9.rst`).
 - Two mutant survivors whose change shows neither at the ports nor at the
   SRAM pins (`runs/function-3.rst`).
 - The static drop is judged with every M7 strap fed along its length; the
