@@ -19,6 +19,15 @@ The skew session read the routed extraction at ss::
     ECO 5_4_eco_skew_skew_func_ss: u_sequencer.clock_gate_0, 32 registers 40.3 ps late on average, 1 delay buffers taken (25.3 ps)
     ECO 5_4_eco_skew_skew_func_ss: 0 new or moved cells, 2 nets to route again
 
+The count in the first line is of gates that have a delay chain of the
+balance step to take from, not of every gate with a late register (the
+log line's wording says more than that). Gates without such a chain that
+had a register over the target, by the probe of route-9's record run on
+route-9's routed database (the stage's input), include ``u_sequencer.clock_gate_1`` (latest register 54.7 ps after
+the mean) and ``u_regs.clock_gate_3`` (52.2 ps); they hold no port register
+by sign-off's count, so the session leaves them, and signoff-9 met port
+skew with them as they are.
+
 The other sessions then read the same extraction, with the two trimmed
 clock nets on their stale entries:
 
