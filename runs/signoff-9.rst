@@ -118,6 +118,19 @@ layout:
 
 ``make signoff`` ended with no failed step.
 
+Release bars
+------------
+
+``signoff run signoff/mpie.toml --release -j 8`` on the same build folder
+at commit 701cc29 (flow unchanged from bd32185, ``signoff/pending`` empty,
+``runs/signoff.csv`` from the run above) took 2,285 s beside a flow run::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mpie: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal those of the run above, so the record group, which holds
+them within 2% of ``runs/signoff.csv``, passed as well.
+
 Not run: the deck ran on 76 of the die's 378 windows, as sign-off draws
 them. ``make signoff`` from a clean checkout with an empty build folder has
 not finished on this flow; this run used the build folder whose stages

@@ -83,8 +83,9 @@ Closed:
 Open:
 
 - Release 1.0 is not made: no `make signoff` from a clean checkout with an
-  empty build folder has finished, and the release run of sign-off
-  (`--release`) has not been made. From empty the flow takes about five
+  empty build folder has finished. `signoff run signoff/mpie.toml
+  --release` passes on signoff-9's build folder (30 passed, the record group
+  among them). From empty the flow takes about five
   hours on this machine. A partial run of that kind at commit 680c662, whose
   flow through the route stage is the current one, gave the same synthesis
   netlist, the same global-route reports and the same marker counts in the
