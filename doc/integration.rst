@@ -109,10 +109,10 @@ half of the limit (8.75 mV of 0.7 V), which leaves the other half to the chip
 grid and a margin for a placement and clock tree that draw more than the ones
 it was sized on. In route-9 the drop is at most 1.16% (8.12 mV) on VSS and
 0.68% (4.79 mV) on VDD (run ``signoff-9``), the worst beside the SRAM clock
-buffers along the top of the SRAM row. The chip grid's own drop up to the M7 pins adds to
-these figures. The drop rests on the specification's SRAM power (7 mW for
-each 256x128 macro and 4 mW for each 256x64) and on a typical-only SRAM
-model, so it is an estimate.
+buffers along the top of the SRAM row. The chip grid's own drop up to the M7
+pins adds to these figures. The drop rests on the specification's SRAM power
+(7 mW for each 256x128 macro and 4 mW for each 256x64) and on a typical-only
+SRAM model, so it is an estimate.
 
 Clocks
 ------
@@ -263,7 +263,8 @@ tables on the outputs, the pin capacitances and the insertion delay of
 is generated inside the block and the model can relate arcs only to a clock on
 a port. For the same reason a scan port gets no arcs where its chain starts or
 ends on an aclk flop, which in route-9 is the case at the inputs of chains 3
-to 6 and the outputs of chains 3, 5 and 6. These ports are integrated from their budgets above.
+to 6 and the outputs of chains 3, 5 and 6. These ports are integrated from
+their budgets above.
 
 Power
 -----

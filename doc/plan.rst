@@ -535,14 +535,15 @@ layers                                      signals M1 to M7, no M8, M9 or upper
 As built
 ~~~~~~~~
 
-The signed-off layout is that of run signoff-9 (flow of commit bd32185, RTL
-of commit 74cd5b0). Against the budgets above it has +14.3 ps of setup slack
-at SS and +4.6 ps of hold at FF, a record time of 90,271 cycles, an SLVT share of 0.6%,
-a static drop of 1.16% on the worse rail and an idle ratio of 10.8%. Synthesis gave 60,282 cells, and the
-final layout has 65,489, of which 3,585 are hold buffers and 888 clock-tree
-buffers. The grid is on M1, M6 and M7 only. Port skew at SS is 37.3 ps
-against 47.1 ps, the registers' clock arrivals at ss spread over 147 ps,
-and the slowest register clock pin is 38.8 ps at TT.
+The signed-off layout is that of run signoff-9 (flow of commit bd32185, RTL of
+commit 74cd5b0). Against the budgets above it has +14.3 ps of setup slack at
+SS and +4.6 ps of hold at FF, a record time of 90,271 cycles, an SLVT share of
+0.6%, a static drop of 1.16% on the worse rail and an idle ratio of 10.8%.
+Synthesis gave 60,282 cells, and the final layout has 65,489, of which 3,585
+are hold buffers and 888 clock-tree buffers. The grid is on M1, M6 and M7
+only. Port skew at SS is 37.3 ps against 47.1 ps, the registers' clock
+arrivals at ss spread over 147 ps (``scripts/clock_report.tcl``), and the
+slowest register clock pin is 38.8 ps at TT.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -642,17 +643,17 @@ The skew session mends port skew that the routes added after the tree
 stage's balance step. That step delays early gates with BUFx2 chains, judged
 on placement wires, up to the 75th percentile of the registers' arrivals (see
 Clock tree). On route-9's routed layout the register file's read-data gate,
-delayed there by one buffer, came 51 ps after the mean, and sign-off read
-51.2 ps of port skew against 47.1 ps. The session reads the routed
+delayed there by one buffer, came 51 ps after the mean, and sign-off
+(signoff-9a) read 51.2 ps of port skew against 47.1 ps. The session reads the routed
 extraction at ss. A gate of clk whose latest register lies more than 39 ps
 after the mean of clk's registers loses buffers of its delay chain, nearest
 first, as many as their measured delay keeps within the lateness of the
 gate's mean arrival (``flow/clock_skew.tcl``). It comes first, since the
 hold and setup sessions must see the paths at the trimmed gates as they
-end up. On route-9 it took one buffer each from two gates (24.7 and
-25.3 ps). The AXI clock's gates are left alone, because their registers are
-judged against their own mean, where sign-off read 9.2 ps of port skew
-against 94.1 ps.
+end up. On route-9's routed database (run eco-7) it took one buffer each from
+two gates (24.7 and 25.3 ps), and signoff-9 then read 37.3 ps. The AXI clock's
+gates are left alone, because their registers are judged against their own
+mean, where signoff-9 read 7.8 ps of port skew against 94.1 ps.
 
 ``flow/eco.tcl`` also has a clock session (``STEP=clock``,
 ``flow/clock_eco.tcl``) that gives the tree stage's leaf-net mend (see Clock

@@ -59,6 +59,22 @@ guides in 4,009 s at 14 threads, beside a niced flow run of its own
 Wire length 555,724 um, 722,688 vias. The stack-cut session took 422 end
 cuts out of 420 of the 21,824 rail stacks.
 
+Left as is
+----------
+
+``flow/clock_skew.tcl`` repeats small procedures of
+``flow/clock_balance.tcl``: the gate and register tests, the arrival at a
+pin, the mean arrival, the registers below a gate, the walk up a delay
+chain (there for the tree builder's ``delaybuf_*``, here for the balance
+step's ``*_clock_delay_*``) and the removal of chain buffers. One shared
+file, sourced by both, would serve, but ``flow/clock_balance.tcl`` is an
+input of the tree stage, so the change re-keys every stage from the tree
+on and needs a whole rebuild to show that the layout is unchanged. The
+cause itself also sits in the tree stage: its balance step aims delayed
+gates at the 75th percentile of the arrivals and rounds to whole 22 ps
+buffers, which took the read-data gate to 33.6 ps after the mean before any
+route. Both are for the next change of the tree stage.
+
 Finish
 ------
 

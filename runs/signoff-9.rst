@@ -145,3 +145,8 @@ byte-equal synthesis netlist, global-route reports equal line for line but
 for run times, the same stuck hold session at ff (one scan link at
 +2.894 ps for over 200 iterations), and markers of 30,410, 6,453, 5,672 and
 365 after the first four detailed-route passes, as in route-9.
+
+A ``make signoff`` of a clean clone of commit e7573f6 (flow as above) with
+an empty build folder was then started and stopped by hand in its tree
+stage's repairs, after about 40 minutes, because it could not end in the
+time that was left; it judged nothing.
