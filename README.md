@@ -154,7 +154,8 @@ fe1d3c3 and in 22.0 minutes (1,320 s, `SIGNOFF_CORES=6`) at commit 585c0f3,
 each on 15 cores shared with a place-and-route run, in 17.6 minutes
 (1,058 s) at commit 5dd6885 on an otherwise idle machine, and in 21.4
 minutes (1,281 s, `SIGNOFF_CORES=6`) at commit 3c4353f beside a
-place-and-route run.
+place-and-route run, and in 21.8 minutes (1,309 s, `SIGNOFF_CORES=8`) at
+commit 3c9b464 on an otherwise idle machine.
 
 ## Layout of the repository
 
