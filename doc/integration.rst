@@ -12,10 +12,12 @@ along the south edge, which has no pins.
 
 The block is signed off in run ``signoff-9``: the RTL of commit 74cd5b0 on
 its ninth routed layout (run ``route-9``), finished by the ECO stage of run
-``eco-7``. The views under ``views/`` are that layout's, and they take
-precedence over the numbers here (see Views). route-9 keeps route-4's
-floorplan, pins and grid, so the figures read from route-4's databases
-below hold for it too. Placement, tree and scan chains are route-9's own.
+``eco-7``. Release 1.0 (commit a559f2b) rebuilt it from a clean checkout
+in run ``release-1`` with the same figures, and its rebuilt abstract and
+timing models equal the committed ones. The views under ``views/`` are
+that layout's, and they take precedence over the numbers here (see Views).
+route-9 keeps route-4's floorplan, pins and grid, so the figures read from
+route-4's databases below hold for it too. Placement, tree and scan chains are route-9's own.
 
 Outline and placement
 ---------------------

@@ -536,7 +536,8 @@ As built
 ~~~~~~~~
 
 The signed-off layout is that of run signoff-9 (flow of commit bd32185, RTL of
-commit 74cd5b0). Against the budgets above it has +14.3 ps of setup slack at
+commit 74cd5b0), which run release-1 rebuilt from a clean checkout of
+release 1.0 (commit a559f2b) with the same figures. Against the budgets above it has +14.3 ps of setup slack at
 SS and +4.6 ps of hold at FF, a record time of 90,271 cycles, an SLVT share of
 0.6%, a static drop of 1.16% on the worse rail and an idle ratio of 10.8%.
 Synthesis gave 60,282 cells, and the final layout has 65,489, of which 3,585

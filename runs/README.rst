@@ -44,6 +44,7 @@ route-9       74cd5b0         ECO, stopped    +12.2     0.0        -13.4   0    
 signoff-9a    74cd5b0         slack, clocks   +8.4      0.0        +4.8    n/a          n/a         n/a        ``route-9.rst``
 eco-7         74cd5b0         views           +11.9     0.0        +5.1    n/a          0           n/a        ``eco-7.rst``
 signoff-9     74cd5b0         sign-off        +14.3     0.0        +4.6    n/a          0           8,416      ``signoff-9.rst``
+release-1     74cd5b0         sign-off        +14.3     0.0        +4.6    0            0           8,416      ``release-1.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -124,7 +125,15 @@ flow's own report on the final layout. signoff-9 is the whole ``make
 signoff`` on eco-7's layout, SIGNOFF PASS; its figures are sign-off's, DRC
 the deck's judged markers.
 
+release-1 is ``make signoff`` with ``--release`` from a clean clone of
+commit a559f2b (release 1.0) with an empty build folder: every stage from
+synthesis to views, the whole sign-off run and the project's checks, SIGNOFF
+PASS. Its figures are sign-off's and equal signoff-9's; its overflow is the
+global route's, its DRC figure the deck's judged markers (the router's are
+0 too).
+
 The layout picture ``mpie_final.png`` is eco-7's final database
 (signoff-9), ``route-7_congestion.png`` the congestion map of route-7's last
 global route, and ``route-9_congestion.png`` route-9's, which eco-7 and
-signoff-9 share.
+signoff-9 share. ``scripts/picture.py`` and ``make congestion`` drew both
+pictures byte for byte from release-1's databases.

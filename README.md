@@ -11,39 +11,40 @@ about 60,000 standard cells after synthesis and ten SRAM macros.
 
 ![routed mpie](runs/mpie_final.png)
 
-`make signoff` gives **SIGNOFF PASS** on `mpie`, with every project check
-passing, in run signoff-9: the RTL of commit 74cd5b0 through the flow of
-commit bd32185, in a build folder whose stages through the detailed route
-were made by run route-9 at the same flow content. The same `make signoff`
-from a clean checkout with an empty build folder has not been run yet, so
-release 1.0 is not made. Every figure below comes from signoff-9 unless its
-row names another run. Hold at the SRAM pins, the drop and the power rest on
-the fakeram's typical-only view and are estimates.
+Release 1.0 is commit a559f2b (tag `v1.0`). `make signoff` from a clean
+checkout of it with an empty build folder gives **SIGNOFF PASS** on `mpie`,
+with `signoff run signoff/mpie.toml --release` inside it (30 passed) and
+every project check passing, in run release-1 (`runs/release-1.rst`). Its
+figures equal those of signoff-9, the earlier `make signoff` of the same
+flow in a build folder whose stages through the detailed route were made by
+run route-9, figure for figure. Every figure below comes from release-1
+unless its row names another run. Hold at the SRAM pins, the drop and the
+power rest on the fakeram's typical-only view and are estimates.
 
 ## Targets and results
 
 | Target | Limit (source) | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (specification) | +14.3 ps setup slack at SS (`u_solver.lane_select_q[2][1]` to `u_solver.lag_wdata[95]`), the worst of every mode and corner after extraction | `signoff-9` |
-| Hold at SS and FF | 8 ps uncertainty (specification) | +4.6 ps at FF (`u_solver.lag_wdata[19]` to `u_lag_0`), +13.1 ps at TT, +16.7 ps at SS, both modes | `signoff-9` |
-| Port registers | within 5% of the period (47.1 ps) of the mean arrival (sign-off) | 37.3 ps at SS, none of 405 over; aclk 7.8 ps against 94.1 ps | `signoff-9` |
-| Clock pin slew | at most 60 ps at TT (sign-off) | 38.8 ps, none over | `signoff-9` |
-| Record time, 12 columns, k = 0, 8 iterations | at most 93,000 cycles (locked goal) | 90,271 cycles (`bench_record_cycles`) | `signoff-9` |
-| Solver gap between sweeps | at most 20 cycles (specification) | results of a block at most 272 cycles apart at the result port in every bench run, against the testbench's bound of 256 + 20; the solver's RTL asserts the 20-cycle bound | `signoff-9` |
-| Standard cells | about 48,000 (specification; the size check allows 72,000 after synthesis) | 60,282 after synthesis by sign-off's count, 56,960 without buffers and ties (see the plan, Column count); 65,489 in the final layout, of which 3,585 hold buffers and 888 clock-tree buffers | `signoff-9` |
-| Die area | at most 36,800 um2 (locked goal) | 35,714 um2 (209.6 x 170.4 um) | `signoff-9` |
-| Outline | aspect ratio at most 1.4, 52% starting utilization (specification) | 205.3 x 166.1 um core (1.24), 51.9% at the start, 53.9% final | `route-4`, `signoff-9` |
-| Power grid | M1 rails, M6 and M7 straps (specification) | M1 rails, 104 M7 straps of 0.288 um, 14 M6 ties and an M6/M7 ring; 9.2% of M6 and 22.7% of M7 tracks | `route-4` |
-| SLVT share | at most 35% of instances (specification) | 0.6% (388 of 65,489, `scripts/slvt_share.tcl`) | `signoff-9` |
-| Static IR drop | at most 2.5% per rail (specification) | 1.16% on VSS, 0.68% on VDD | `signoff-9` |
-| Idle standard-cell power | at most 15% of full load (specification) | 10.8% (2.40 mW against 22.22 mW, `scripts/idle_power.sh`, TT) | `signoff-9` |
-| Power on the workload | | 104.3 mW at TT, of which 82.0 mW in the SRAMs (Liberty plus the specification's 7 and 4 mW a macro) | `signoff-9` |
-| Layers | signals M1 to M7, no M8, M9 or upper vias in the GDS (specification) | none in `6_final.gds` (`scripts/check_gds_layers.py`) | `signoff-9` |
-| DRC | no class of error beyond a stock block's (specification) | none judged (76 of 378 windows) | `signoff-9` |
-| Scan | 16 chains, each shifts (specification) | 16 chains of 430 and 431 flops (6,889 in all) shift their pattern (`scripts/scan_shift.sh`) | `signoff-9` |
-| Testbench | every run passes (sign-off) | 12 of 12 runs on the RTL and on both netlists | `signoff-9` |
-| Coverage | 90% of lines and branches (sign-off) | 99.75% of lines, 98.7% of branches | `signoff-9` |
-| Mutants | 85% of 30, 70% of 20 in control (sign-off) | 29 of 30, 19 of 20; the 2 survivors are reasoned in run function-3 | `signoff-9` |
+| Clock | 941 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty (specification) | +14.3 ps setup slack at SS (`u_solver.lane_select_q[2][1]` to `u_solver.lag_wdata[95]`), the worst of every mode and corner after extraction | `release-1` |
+| Hold at SS and FF | 8 ps uncertainty (specification) | +4.6 ps at FF (`u_solver.lag_wdata[19]` to `u_lag_0`), +13.1 ps at TT, +16.7 ps at SS, both modes | `release-1` |
+| Port registers | within 5% of the period (47.1 ps) of the mean arrival (sign-off) | 37.3 ps at SS, none of 405 over; aclk 7.8 ps against 94.1 ps | `release-1` |
+| Clock pin slew | at most 60 ps at TT (sign-off) | 38.8 ps, none over | `release-1` |
+| Record time, 12 columns, k = 0, 8 iterations | at most 93,000 cycles (locked goal) | 90,271 cycles (`bench_record_cycles`) | `release-1` |
+| Solver gap between sweeps | at most 20 cycles (specification) | results of a block at most 272 cycles apart at the result port in every bench run, against the testbench's bound of 256 + 20; the solver's RTL asserts the 20-cycle bound | `release-1` |
+| Standard cells | about 48,000 (specification; the size check allows 72,000 after synthesis) | 60,282 after synthesis by sign-off's count, 56,960 without buffers and ties (see the plan, Column count); 65,489 in the final layout, of which 3,585 hold buffers and 888 clock-tree buffers | `release-1` |
+| Die area | at most 36,800 um2 (locked goal) | 35,714 um2 (209.6 x 170.4 um) | `release-1` |
+| Outline | aspect ratio at most 1.4, 52% starting utilization (specification) | 205.3 x 166.1 um core (1.24), 51.9% at the start, 53.9% final | `route-4`, `release-1` |
+| Power grid | M1 rails, M6 and M7 straps (specification) | M1 rails, 104 M7 straps of 0.288 um, 14 M6 ties and an M6/M7 ring; 9.2% of M6 and 22.7% of M7 tracks | `route-4`, `release-1` |
+| SLVT share | at most 35% of instances (specification) | 0.6% (388 of 65,489, `scripts/slvt_share.tcl`) | `release-1` |
+| Static IR drop | at most 2.5% per rail (specification) | 1.16% on VSS, 0.68% on VDD | `release-1` |
+| Idle standard-cell power | at most 15% of full load (specification) | 10.8% (2.40 mW against 22.22 mW, `scripts/idle_power.sh`, TT) | `release-1` |
+| Power on the workload | | 104.3 mW at TT, of which 82.0 mW in the SRAMs (Liberty plus the specification's 7 and 4 mW a macro) | `release-1` |
+| Layers | signals M1 to M7, no M8, M9 or upper vias in the GDS (specification) | none in `6_final.gds` (`scripts/check_gds_layers.py`) | `release-1` |
+| DRC | no class of error beyond a stock block's (specification) | none judged (76 of 378 windows) | `release-1` |
+| Scan | 16 chains, each shifts (specification) | 16 chains of 430 and 431 flops (6,889 in all) shift their pattern (`scripts/scan_shift.sh`) | `release-1` |
+| Testbench | every run passes (sign-off) | 12 of 12 runs on the RTL and on both netlists | `release-1` |
+| Coverage | 90% of lines and branches (sign-off) | 99.75% of lines, 98.7% of branches | `release-1` |
+| Mutants | 85% of 30, 70% of 20 in control (sign-off) | 29 of 30, 19 of 20; the 2 survivors are reasoned in run function-3 | `release-1` |
 
 ## Status
 
@@ -78,19 +79,15 @@ Closed:
   stage's sessions and its route of every net closed setup, hold and slew
   (signoff-9a on route-9), and its skew session took port skew from 51.2 ps
   to 37.3 ps (eco-7).
+- Release 1.0: `make signoff SIGNOFF_ARGS=--release` from a clean clone of
+  commit a559f2b with an empty build folder passed in 3 hours 37 minutes
+  (release-1), repeating route-9's and eco-7's stage figures and
+  signoff-9's sign-off figures; the committed abstract, timing models and
+  layout picture equal its rebuild.
 - Hold buffers: 3,585 (route-3 had 11,644), 41 of them at SRAM inputs.
 
 Open:
 
-- Release 1.0 is not made: no `make signoff` from a clean checkout with an
-  empty build folder has finished. `signoff run signoff/mpie.toml
-  --release` passes on signoff-9's build folder (30 passed, the record group
-  among them). From empty the flow takes about five
-  hours on this machine. A partial run of that kind at commit 680c662, whose
-  flow through the route stage is the current one, gave the same synthesis
-  netlist, the same global-route reports and the same marker counts in the
-  first four detailed-route passes as route-9 before it was stopped
-  (`runs/signoff-9.rst`).
 - Two mutant survivors whose change shows neither at the ports nor at the
   SRAM pins (`runs/function-3.rst`).
 - The static drop is judged with every M7 strap fed along its length; the
@@ -149,13 +146,10 @@ It runs the model's self-check, the four-state reset simulation,
 and side by side with those the flow through placement, the floorplan check,
 `signoff run --early` on the placed database and the `placement`, `macros`
 and `grid` checks on it. Runs of `.ci/run` from a clean clone with an empty
-HOME passed in 17.8 minutes at commit a28dde4, in 22.0 minutes at commit
-fe1d3c3 and in 22.0 minutes (1,320 s, `SIGNOFF_CORES=6`) at commit 585c0f3,
-each on 15 cores shared with a place-and-route run, in 17.6 minutes
-(1,058 s) at commit 5dd6885 on an otherwise idle machine, and in 21.4
-minutes (1,281 s, `SIGNOFF_CORES=6`) at commit 3c4353f beside a
-place-and-route run, and in 21.8 minutes (1,309 s, `SIGNOFF_CORES=8`) at
-commit 3c9b464 on an otherwise idle machine.
+HOME passed in 17.6 to 22.0 minutes at earlier commits on the previous
+machine (last at commit 3c9b464: 1,309 s, `SIGNOFF_CORES=8`, otherwise
+idle), and in 568 s (`SIGNOFF_CORES=8`, niced) at commit a559f2b on the
+current machine, beside the first ten minutes of release-1's flow.
 
 ## Layout of the repository
 
