@@ -111,9 +111,19 @@ the final database counted 65,489 standard cells, 888 clock-tree buffers,
 Not run
 -------
 
-The deck ran on 76 of the die's 378 windows, as sign-off draws them. The
-equivalence group notes that 7 of 21,932 compare points
-(``u_solver.u_fifo.slot_q[0][27]`` to ``slot_q[2][27]`` and four more)
-rest on 20,000 random cycles, not a full proof; signoff-9's record did
-not quote that note. The SRAM views are typical only, so the hold at the SRAM pins,
-the drop and the power are estimates.
+The deck ran on 76 of the die's 378 windows, as sign-off draws them.
+
+The rtl group proved 7,023 of the 7,030 register next states of the
+synthesis netlist equal to the RTL. Its note names the other 7::
+
+    not a full proof: 7 of 21932 compare points rest on 20000 random cycles (u_solver.u_fifo.slot_q[0][27], u_solver.u_fifo.slot_q[1][27], u_solver.u_fifo.slot_q[2][27] and 4 more)
+
+and its random item found 0 differences in 64 runs of 20,000 cycles. Bit 27
+of a slot of ``mpie_result_fifo`` is the top bit of the 12-bit delay, which
+``mpie_solver`` drives with a constant 0 (lags run from 0 to 2047), and the
+slots have no reset; why the proof stops there was not looked into. signoff-9's record did not quote
+this note. The equiv group proved all 6,893 registers of the final netlist
+equal to the synthesis netlist.
+
+The SRAM views are typical only, so the hold at the SRAM pins, the drop and
+the power are estimates.
