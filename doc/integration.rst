@@ -17,7 +17,8 @@ in run ``release-1`` with the same figures, and its rebuilt abstract and
 timing models equal the committed ones. The views under ``views/`` are
 that layout's, and they take precedence over the numbers here (see Views).
 route-9 keeps route-4's floorplan, pins and grid, so the figures read from
-route-4's databases below hold for it too. Placement, tree and scan chains are route-9's own.
+route-4's databases below hold for it too. Placement, tree and scan chains
+are route-9's own.
 
 Outline and placement
 ---------------------
