@@ -536,15 +536,16 @@ As built
 ~~~~~~~~
 
 The signed-off layout is that of run signoff-9 (flow of commit bd32185, RTL of
-commit 74cd5b0), which run release-1 rebuilt from a clean checkout of
-release 1.0 (commit a559f2b) with the same figures. Against the budgets
-above it has +14.3 ps of setup slack at SS and +4.6 ps of hold at FF, a
-record time of 90,271 cycles, an SLVT share of 0.6%, a static drop of
-1.16% on the worse rail and an idle ratio of 10.8%. Synthesis gave 60,282 cells, and the final layout has 65,489, of which 3,585
-are hold buffers and 888 clock-tree buffers. The grid is on M1, M6 and M7
-only. Port skew at SS is 37.3 ps against 47.1 ps, the registers' clock
-arrivals at ss spread over 147 ps (``scripts/clock_report.tcl``), and the
-slowest register clock pin is 38.8 ps at TT.
+commit 74cd5b0), which run release-1 rebuilt from a clean checkout of release
+1.0 (commit a559f2b) with the same figures. Against the budgets above it has
++14.3 ps of setup slack at SS and +4.6 ps of hold at FF, a record time of
+90,271 cycles, an SLVT share of 0.6%, a static drop of 1.16% on the worse rail
+and an idle ratio of 10.8%. Synthesis gave 60,282 cells, and the final layout
+has 65,489, of which 3,585 are hold buffers and 888 clock-tree buffers. The
+grid is on M1, M6 and M7 only. Port skew at SS is 37.3 ps against 47.1 ps, the
+registers' clock arrivals at ss spread over 147 ps
+(``scripts/clock_report.tcl``), and the slowest register clock pin is 38.8 ps
+at TT.
 
 Stage margins
 ~~~~~~~~~~~~~
