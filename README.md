@@ -154,8 +154,9 @@ and side by side with those the flow through placement, the floorplan check,
 and `grid` checks on it. Runs of `.ci/run` from a clean clone with an empty
 HOME passed in 17.6 to 22.0 minutes at earlier commits on the previous
 machine (last at commit 3c9b464: 1,309 s, `SIGNOFF_CORES=8`, otherwise
-idle), and in 568 s (`SIGNOFF_CORES=8`, niced) at commit a559f2b on the
-current machine, beside the first ten minutes of release-1's flow.
+idle), and on the current machine in 568 s (`SIGNOFF_CORES=8`, niced) at
+commit a559f2b beside the first ten minutes of release-1's flow, and in
+1,065 s (`SIGNOFF_CORES=8`) at commit 60ba43f on an otherwise idle machine.
 
 ## Layout of the repository
 
