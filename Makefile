@@ -11,6 +11,23 @@ include flow/stack.mk
 NUM_CORES ?= 4
 PYTHON_EXE ?= python3
 export NUM_CORES
+
+# Speed grade
+# GRADE=1062 (1.0625 GHz) or 1125 (1.125 GHz). Each grade builds in a folder
+# of its own, so both can run side by side. The functional SDC reads GRADE,
+# and the clk period of each grade is taken from it.
+GRADE ?= 1062
+ifeq ($(filter $(GRADE),1062 1125),)
+$(error GRADE is $(GRADE), not 1062 or 1125)
+endif
+export GRADE
+GRADE_DIR := $(PROJECT_DIR)/build/mpie-$(GRADE)
+CLK_PERIOD := $(shell sed -nE 's/^set clk_period \[dict get \{(.*)\} \$$grade\]/\1/p' constraints/mpie_func.sdc | \
+  tr ' ' '\n' | sed -n '/^$(GRADE)$$/{n;p}')
+ifeq ($(CLK_PERIOD),)
+$(error constraints/mpie_func.sdc gives no clk period for grade $(GRADE))
+endif
+export ABC_CLOCK_PERIOD_IN_PS := $(CLK_PERIOD)
 # abc writes its scratch files under TMPDIR.
 export TMPDIR := /tmp
 
@@ -42,20 +59,20 @@ $(STACK_STAMP):
 # with '=' after the design configuration. DFFHQx4 is added to the platform's
 # list, since it has no scan twin.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-ORFS_WORK := $(PROJECT_DIR)/build/orfs
+ORFS_WORK := $(GRADE_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/mpie/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/mpie/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
-SYNTH_DIR := $(PROJECT_DIR)/build/mpie
+SYNTH_DIR := $(GRADE_DIR)
 SYNTH_LIBS := $(foreach flavor,$(SYNTH_VT), \
   $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib*)) \
   $(KIT_PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(KIT_PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) constraints/mpie_func.sdc \
   flow/config.mk flow/stack.mk flow/synth.tcl $(SYNTH_LIBS) \
   $(addprefix $(FLOW_HOME)/scripts/, synth_preamble.tcl synth_canonicalize.tcl synth_odb.tcl)
-SYNTH_KEY := $(call content_key,$(SYNTH_INPUTS),$(STACK_KEY) $(SYNTH_DONT_USE) $(SYNTH_VT) $(shell yosys -V))
+SYNTH_KEY := $(call content_key,$(SYNTH_INPUTS),$(STACK_KEY) $(SYNTH_DONT_USE) $(SYNTH_VT) $(GRADE) $(CLK_PERIOD) $(shell yosys -V))
 SYNTH_STAMP := $(SYNTH_DIR)/.stamp-synth-$(SYNTH_KEY)
 
 synth: $(SYNTH_STAMP)
@@ -86,17 +103,22 @@ clean::
 
 # Checks
 #
-# CI runs the function checks, the model's own test, the four-state reset
-# simulation, the flow through placement with the floorplan check, and the
-# early and placement-level sign-off checks on the placed database.
-SIGNOFF_CONFIG := signoff/mpie.toml
-SIGNOFF_OUT := build/signoff
+# CI runs the function checks, the model's own test, the grades' design
+# files, the four-state reset simulation, the flow through placement with the
+# floorplan check, the early sign-off checks of both grades on their placed
+# databases, and the placement-level sign-off checks on the 1.0625 GHz one.
+SIGNOFF_CONFIG := signoff/mpie.toml -D grade=$(GRADE)
+SIGNOFF_OUT := build/mpie-$(GRADE)/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: test-model test-fourstate test-columns test-function early layout-checks ci signoff
+.PHONY: test-model test-grades test-fourstate test-columns test-function early early-1125 layout-checks ci signoff
 
 test-model:
 	python3 model/test_model.py
+
+# design-GRADE.json are design.json with the grade's clk period
+test-grades:
+	python3 scripts/grade_design.py --check
 
 test-fourstate:
 	bash scripts/fourstate.sh
@@ -108,15 +130,18 @@ test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/function
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/mpie/4_place.odb -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early build/mpie-$(GRADE)/4_place.odb -j $(SIGNOFF_CORES)
+
+early-1125:
+	$(MAKE) --no-print-directory early GRADE=1125
 
 layout-checks: place
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -D odb=build/mpie/4_place.odb -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/placed
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -D database=4_place -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/placed
 
 # The function checks and the flow through placement share no files, so
 # they run side by side: the bench on SIGNOFF_CORES threads beside a flow
-# session of four.
-CI_PARTS := test-model test-fourstate test-function check_floorplan early layout-checks
+# session of four for each grade.
+CI_PARTS := test-model test-grades test-fourstate test-function check_floorplan early early-1125 layout-checks
 
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) --output-sync=target $(CI_PARTS)
@@ -126,7 +151,7 @@ ci:
 # Each runs whatever the others give, and the target fails if any of them
 # does. signoff itself exits 0 when every miss is on signoff/pending.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-FINAL_DIR := build/mpie
+FINAL_DIR := build/mpie-$(GRADE)
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/logs
 FINAL_CHECKS := \
   "scan shift:bash scripts/scan_shift.sh $(FINAL_DIR)/6_final.v" \

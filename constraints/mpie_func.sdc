@@ -1,7 +1,21 @@
 # mpie functional mode (ps, fF)
 
+# Speed grade
+# GRADE comes as a Tcl or an environment variable: 1062 (1.0625 GHz) or 1125
+# (1.125 GHz). The project's own budgets on axi_clk_en and the scan ports are
+# half the clk period, rounded down to the picosecond.
+if {[info exists GRADE]} {
+  set grade $GRADE
+} elseif {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+} else {
+  error "mpie_func.sdc: GRADE is not set (1062 or 1125)"
+}
+set clk_period [dict get {1062 941.2 1125 888.9} $grade]
+set half_period [expr {floor($clk_period / 2)}]
+
 # clk
-create_clock -name clk -period 941.2 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -60,7 +74,7 @@ set_output_delay {*}$aclk_outside -max 941 $axi_outputs
 set_output_delay {*}$aclk_outside -min 0 $axi_outputs
 
 # AXI clock phase
-set_input_delay {*}$clk_outside -max 470 [get_ports axi_clk_en]
+set_input_delay {*}$clk_outside -max $half_period [get_ports axi_clk_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports axi_clk_en]
 
 # Resets
@@ -69,13 +83,13 @@ set_input_delay {*}$clk_outside -min 0 [get_ports axi_clk_en]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock aclk 0 [get_ports axi_rst_n]
 set reset_inputs [get_ports {rst_n axi_rst_n}]
-set_max_delay 941.2 -ignore_clock_latency -from $reset_inputs
+set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Scan ports
 # The chains do not shift in this mode, but a chip-level test mux may share
 # the pins, so the scan ports take half the clk period.
-set_input_delay {*}$clk_outside -max 470 [get_ports scan_in[*]]
+set_input_delay {*}$clk_outside -max $half_period [get_ports scan_in[*]]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$clk_outside -max 470 [get_ports scan_out[*]]
+set_output_delay {*}$clk_outside -max $half_period [get_ports scan_out[*]]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out[*]]

@@ -10,7 +10,7 @@
 # markers that no retry cleared (eco-5, route-7's setup session).
 
 set flow_dir [file dirname [file normalize [info script]]]
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/mpie_func.sdc"}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set step $::env(STEP)

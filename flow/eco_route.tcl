@@ -12,7 +12,7 @@
 # Every signal net must have guides here, the changed nets' from the
 # sessions' incremental global routes.
 
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set report_dir $run_dir/reports
 file mkdir $report_dir
 

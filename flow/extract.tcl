@@ -1,6 +1,6 @@
 # Parasitics of a routed database of mpie, for the ECO sessions
 
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set stack_dir [file join [file dirname [file dirname [file normalize [info script]]]] build stack]
 set_thread_count 4
 

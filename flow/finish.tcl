@@ -1,7 +1,7 @@
 # Finish stage of mpie: fill, final database, DEF, netlist, SPEF, GDS
 
 set flow_dir [file dirname [file normalize [info script]]]
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set report_dir $run_dir/reports
 file mkdir $report_dir
 set_thread_count 4

@@ -1,7 +1,7 @@
 # Power grid of mpie: M1 rails, M7 straps placed from the floorplan, M6 ties and ring
 
 set flow_dir [file dirname [file normalize [info script]]]
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set_thread_count 4
 
 read_db $run_dir/2_floorplan.odb

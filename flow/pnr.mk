@@ -4,7 +4,7 @@
 # hash of its scripts, its inputs and the key of the stage before, so a stage
 # runs again exactly when something upstream changed.
 
-PNR_DIR := $(PROJECT_DIR)/build/mpie
+PNR_DIR := $(GRADE_DIR)
 PNR_LOGS := $(PNR_DIR)/logs
 OPENROAD := openroad -no_init -exit -threads 4
 

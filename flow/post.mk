@@ -186,17 +186,18 @@ $(VIEWS_STAMP): | $(FINISH_STAMP)
 	touch $@
 
 # Committed views
-# The abstract and the three timing models are committed under views/, and
-# sign-off compares them with the ones just built ([[rebuilt]]). This target
-# is the only way they change.
+# The abstract is the same for both grades and is committed once, under
+# views/. Each grade's three timing models go under views/GRADE/. Sign-off compares them with the
+# ones just built ([[rebuilt]]). This target is the only way they change.
 COMMITTED_VIEWS_DIR := views
-COMMITTED_VIEWS := mpie.lef mpie_ss.lib mpie_tt.lib mpie_ff.lib
+COMMITTED_MODELS := mpie_ss.lib mpie_tt.lib mpie_ff.lib
 
 .PHONY: refresh-views
 
 refresh-views: views
-	mkdir -p $(COMMITTED_VIEWS_DIR)
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEWS_DIR)/
+	mkdir -p $(COMMITTED_VIEWS_DIR)/$(GRADE)
+	cp $(VIEWS_DIR)/mpie.lef $(COMMITTED_VIEWS_DIR)/
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_MODELS)) $(COMMITTED_VIEWS_DIR)/$(GRADE)/
 
 clean::
 	rm -rf $(PNR_DIR)/5_*.odb $(PNR_DIR)/6_final.* $(PNR_DIR)/route.guide $(VIEWS_DIR)

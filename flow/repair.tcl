@@ -2,7 +2,7 @@
 # and the timing report of the extracted layout
 
 set flow_dir [file dirname [file normalize [info script]]]
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/mpie_func.sdc"}]
 set report_dir $run_dir/reports
 set steps [split $::env(STEP) +]

@@ -1,7 +1,7 @@
 # Detailed route stage of mpie
 
 set flow_dir [file dirname [file normalize [info script]]]
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/mpie_func.sdc"}]
 set report_dir $run_dir/reports
 file mkdir $report_dir

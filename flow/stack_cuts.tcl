@@ -17,7 +17,7 @@
 # is counted and left as it is. Nothing else changes: the session reads and
 # writes the database only, and the parasitics go on as they came.
 
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set report_dir $run_dir/reports
 file mkdir $report_dir
 

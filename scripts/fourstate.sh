@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 rtl=${1:-rtl}
-out=build/fourstate
+out=build/mpie-${GRADE:-1062}/fourstate
 mkdir -p "$out"
 sources=$(python3 -c "import json,sys; print(' '.join(f.replace('rtl/', sys.argv[1] + '/', 1) for f in json.load(open('design.json'))['files']))" "$rtl")
 

@@ -1,7 +1,7 @@
 # Hold buffers of an mpie database by the endpoint that each one serves
-# Usage: DATABASE=build/mpie/6_final.odb [REPORT=file] openroad -no_init -exit scripts/hold_buffers.tcl
+# Usage: DATABASE=build/mpie-1062/6_final.odb [REPORT=file] openroad -no_init -exit scripts/hold_buffers.tcl
 
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/mpie/6_final.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/mpie-1062/6_final.odb"}]
 if {![file exists $database]} {
   puts "FAIL: $database is missing"
   exit 1

@@ -7,7 +7,13 @@ cd "$(dirname "$0")/.."
 limit=0.15
 broken=0
 columns=12
-build=build/gatelevel/power
+grade=${GRADE:-1062}
+case $grade in
+  1062) period_ns=0.9412 ;;
+  1125) period_ns=0.8889 ;;
+  *) echo "FAIL: GRADE is $grade, not 1062 or 1125"; exit 1 ;;
+esac
+build=build/mpie-$grade/gatelevel/power
 while [ $# -gt 0 ]; do
   case $1 in
     --limit) limit=$2; shift 2 ;;
@@ -17,8 +23,8 @@ while [ $# -gt 0 ]; do
     *) break ;;
   esac
 done
-netlist=${1:-${NETLIST:-build/mpie/6_final.v}}
-spef=${2:-${SPEF:-build/mpie/6_final.spef}}
+netlist=${1:-${NETLIST:-build/mpie-$grade/6_final.v}}
+spef=${2:-${SPEF:-build/mpie-$grade/6_final.spef}}
 idle_cycles=${IDLE_CYCLES:-20000}
 out=$build/run
 [ $broken -eq 0 ] || out=$build/broken
@@ -64,13 +70,13 @@ echo "simulator built in $(( $(date +%s) - start )) s ($columns columns)"
 traffic=""
 [ $broken -eq 0 ] || traffic=+idle_traffic
 start=$(date +%s)
-timeout 3600 "$build/bench/sim" +test=workload +period_ns=0.9412 +saif="$out/workload_nets.saif" \
+timeout 3600 "$build/bench/sim" +test=workload +period_ns=$period_ns +saif="$out/workload_nets.saif" \
   > "$out/workload.log" 2>&1 &
 workload_run=$!
-timeout 1800 "$build/bench/sim" +test=idle +idle_window=0 $traffic +period_ns=0.9412 \
+timeout 1800 "$build/bench/sim" +test=idle +idle_window=0 $traffic +period_ns=$period_ns \
   +saif="$out/idle_start_nets.saif" > "$out/idle_start.log" 2>&1 &
 idle_start_run=$!
-timeout 1800 "$build/bench/sim" +test=idle +idle_window="$idle_cycles" $traffic +period_ns=0.9412 \
+timeout 1800 "$build/bench/sim" +test=idle +idle_window="$idle_cycles" $traffic +period_ns=$period_ns \
   +saif="$out/idle_end_nets.saif" > "$out/idle_end.log" 2>&1 &
 idle_end_run=$!
 wait $workload_run || true
@@ -96,7 +102,7 @@ python3 scripts/saif_pins.py "$netlist" "$out/idle_window_nets.saif" "$out/idle.
 # Typical cells by default (TT, 0.7 V, 25 C), as for the sign-off power
 # figure and as the only view of the fakeram.
 corner=${POWER_CORNER:-TT}
-echo "power at the $corner corner of the cells"
+echo "power at the $corner corner of the cells, grade $grade, clk period $period_ns ns"
 start=$(date +%s)
 analyses=()
 for window in workload idle; do

@@ -9,9 +9,9 @@ if [ "${1:-}" = "--broken" ]; then
   broken=1
   shift
 fi
-netlist=${1:-${NETLIST:-build/mpie/6_final.v}}
+netlist=${1:-${NETLIST:-build/mpie-${GRADE:-1062}/6_final.v}}
 log_dir=${SCAN_LOG_DIR:-$(dirname "$netlist")/logs}
-out=build/gatelevel/scan
+out=$(dirname "$netlist")/gatelevel/scan
 [ $broken -eq 0 ] || out=$out/broken
 mkdir -p "$out"
 

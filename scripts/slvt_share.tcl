@@ -1,5 +1,5 @@
 # SLVT share of the placed instances: at most 35% (the specification's Vt mix).
-# Usage: DATABASE=build/mpie/6_final.odb openroad -exit scripts/slvt_share.tcl
+# Usage: DATABASE=build/mpie-1062/6_final.odb openroad -exit scripts/slvt_share.tcl
 # Fill, decap, tap and endcap cells carry no logic and are left out.
 set database $::env(DATABASE)
 set limit 35.0

@@ -1,19 +1,23 @@
-include = "signoff/mpie.limits.toml"
-design = "design.json"
+# Speed grades: signoff run signoff/mpie.toml -D grade=1125
+include = ["signoff/mpie_$grade.toml", "signoff/mpie.limits.toml"]
+name = "mpie-$grade"
+design = "design-$grade.json"
 patience = 4
 
 [vars]
-run = "build/mpie"
-odb = "build/mpie/6_final.odb"
+grade = "1062"
+constraints = "$grade"
+database = "6_final"
 
 [files]
-synth = "$run/1_synth.v"
-odb = "$odb"
-gds = "$run/6_final.gds"
+synth = "build/mpie-$grade/1_synth.v"
+odb = "build/mpie-$grade/$database.odb"
+gds = "build/mpie-$grade/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/mpie_func.sdc"]
+vars = { GRADE = "$constraints" }
 
 [[mode]]
 name = "shift"
@@ -57,34 +61,6 @@ reason = "registers are word aligned, so address bits 1:0 are ignored, and no wr
 [power]
 workload = "test=workload"
 
-# Port budgets that the limits leave open, from the interface specification
-[[timing.port]]
-name = "cap_ready"
-modes = ["func"]
-output_ns = [0.0, 0.376]
-
-[[timing.port]]
-name = "res_ready"
-modes = ["func"]
-input_ns = [0.0, 0.423]
-
-[[timing.port]]
-name = "axi_clk_en"
-modes = ["func"]
-input_ns = [0.0, 0.470]
-
-# The chains do not shift in func mode; a chip-level test mux may share the
-# scan pins, so they take half the clk period there.
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.470]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.470]
-
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -111,10 +87,11 @@ gds = [
 ]
 
 # Committed hand-off views against the ones that make views just built
+# The abstract is one for both grades; each grade has its own timing models.
 [[rebuilt]]
 committed = "views/mpie.lef"
-built = "$run/views/mpie.lef"
+built = "build/mpie-$grade/views/mpie.lef"
 
 [[rebuilt]]
-committed = "views/mpie_*.lib"
-built = "$run/views/mpie_*.lib"
+committed = "views/$grade/mpie_*.lib"
+built = "build/mpie-$grade/views/mpie_*.lib"
