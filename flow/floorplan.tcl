@@ -1,7 +1,7 @@
 # Floorplan stage of mpie: outline, macro row, regions, pins and taps
 
 set flow_dir [file dirname [file normalize [info script]]]
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$run_dir/1_synth.v"}]
 set_thread_count 4
 
@@ -90,25 +90,17 @@ if {[llength $sram_list] != 10} {
 }
 
 # outline
-# Width follows the macro row with channels of 22 um. Height follows the
-# utilization, but stays tall enough for the capture bus above the SRAM row
-# at four M4 tracks a pin, and for an aspect ratio of at most 1.4.
-set utilization 0.52
-set max_aspect 1.4
-set channel_width 22.0
+# Width follows the macro row with channels of 22 um. The height is release
+# 1.0's for every speed grade, so that each grade's abstract has the same
+# outline and pins. It was sized at the time for a start of 52% and holds the
+# capture bus above the SRAM row at four M4 tracks a pin.
+set channel_width [snap 22.0 $site_width]
+set core_height 166.05
 set pin_pitch [expr {4 * 0.048}]
 set capture_pins [llength [get_ports cap_*]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-set core_width [expr {$column_count * $column_width + $channel_count * $channel_width}]
-if {$core_area / $core_width > $max_aspect * $core_width} {
-  set core_width [expr {sqrt($core_area / $max_aspect)}]
-  set channel_width [expr {($core_width - $column_count * $column_width) / $channel_count}]
+if {$core_height < $row_height_um + $capture_pins * $pin_pitch + 4.0} {
+  error "floorplan: a core of $core_height um is too low for the SRAM row and the capture bus"
 }
-set channel_width [snap $channel_width $site_width]
-set core_height [expr {max($core_area / $core_width, $core_width / $max_aspect,
-                           $row_height_um + $capture_pins * $pin_pitch + 4.0)}]
-set core_height [snap $core_height $row_height]
 
 # The core edge sits 2.16 um inside the die, room for the supply ring, and a
 # multiple of the row height, the site width and the M4 pitch, so that rows,

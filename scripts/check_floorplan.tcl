@@ -1,6 +1,6 @@
 # Holds the placed mpie and the flow settings to the floorplan and scan targets
 
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set placed_db [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$run_dir/4_place.odb"}]
 set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$run_dir/2_floorplan.odb"}]
 
@@ -23,12 +23,9 @@ foreach file [list $placed_db $floorplan_db flow/floorplan.tcl] {
 
 # flow settings
 set floorplan_script [read [open flow/floorplan.tcl]]
-set utilization_ok [regexp {\nset utilization ([0-9.]+)} $floorplan_script -> utilization_setting]
-verdict [expr {$utilization_ok && $utilization_setting == 0.52}] "utilization setting" \
-  "floorplan.tcl sizes the core for [expr {$utilization_ok ? $utilization_setting : {nothing}}], the plan asks 0.52"
-set aspect_ok [regexp {\nset max_aspect ([0-9.]+)} $floorplan_script -> aspect_setting]
-verdict [expr {$aspect_ok && $aspect_setting <= 1.4}] "aspect setting" \
-  "floorplan.tcl allows [expr {$aspect_ok ? $aspect_setting : {nothing}}], the plan at most 1.4"
+set height_ok [regexp {\nset core_height ([0-9.]+)} $floorplan_script -> height_setting]
+verdict [expr {$height_ok && $height_setting == 166.05}] "outline setting" \
+  "floorplan.tcl fixes the core height at [expr {$height_ok ? $height_setting : {nothing}}] um, release 1.0's is 166.05"
 # Comments may name the removed layers, layer settings may not.
 set high_layers {}
 foreach file [glob flow/*.tcl flow/*.mk] {
@@ -94,6 +91,11 @@ set width [expr {double([$core dx]) / $dbu}]
 set height [expr {double([$core dy]) / $dbu}]
 set aspect [expr {max($width / $height, $height / $width)}]
 verdict [expr {$aspect <= 1.4}] "aspect ratio" [format "core %.2f x %.2f um, ratio %.3f" $width $height $aspect]
+# Both speed grades keep release 1.0's outline, so that their abstracts match.
+verdict [expr {abs($width - 205.308) < 0.001 && abs($height - 166.05) < 0.001 &&
+               abs([$die dx] / double($dbu) - 209.628) < 0.001 && abs([$die dy] / double($dbu) - 170.37) < 0.001}] \
+  "release 1.0 outline" [format "core %.3f x %.3f um, die %.3f x %.3f um, release 1.0 has 205.308 x 166.050 and 209.628 x 170.370" \
+  $width $height [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 
 # macros
 # An SRAM may be mirrored so that its pin edge faces its channel, never
