@@ -1,7 +1,7 @@
 # Clock tree stage of mpie: scan chains, tree, SRAM clocks
 
 set flow_dir [file dirname [file normalize [info script]]]
-set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie"}]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-1062"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/mpie_func.sdc"}]
 set report_dir $run_dir/reports
 file mkdir $report_dir
@@ -47,6 +47,19 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 
+# SLVT clock cells
+# The tree's buffers and the clock gates are SLVT. On the 1.125 GHz grade's
+# placement this took the registers' mean arrival from 495 to 411 ps at ss
+# (placement estimate), and with it the 5% derate on the clock paths that
+# launch and capture do not share. About a thousand cells leak some 20 uW
+# more at the typical corner, against over 1 mW of room in the idle budget.
+set slvt_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_L"} {
+    $inst swapMaster $slvt_gate
+  }
+}
+
 # The builder takes a generated clock for a clock of its own, so the gate
 # of aclk became a leaf of clk and the AXI registers sat a whole insertion
 # delay (500 ps) behind clk. aclk goes until the tree is built, and its gate
@@ -57,7 +70,7 @@ delete_generated_clock [get_clocks aclk]
 # alone, the ungated registers of capture, the sequencer and the solver's
 # multipliers shared leaf nets 60 um wide, whose far ends came late (port
 # skew 54.7 ps) and slow (clock slew 87 ps at TT) in route-3.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_max_diameter 20 \
   -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 legalize
@@ -203,7 +216,7 @@ proc build_trunk {entry} {
   return $count
 }
 
-set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set sram_buffers {}
 foreach iterm $sram_clocks {
   lassign [$iterm getAvgXY] found x y
