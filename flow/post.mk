@@ -166,8 +166,15 @@ $(FINISH_STAMP): | $(ECO_STAMP)
 # Every session reads the final database. The abstract session also copies
 # the netlist, SPEF and GDS. The SDC of each mode and the Liberty model of
 # each corner get a session of their own with one corner loaded.
-VIEWS_INPUTS := flow/views.tcl flow/corner.tcl constraints/mpie_func.sdc constraints/mpie_shift.sdc
-VIEWS_KEY := $(call content_key,$(VIEWS_INPUTS),$(FINISH_KEY))
+#
+# Sign-off's IR check feeds the supplies at the chip's landing points on the
+# M7 straps, every 50 um along each (integration notes, Supply landing), as
+# written by scripts/power_sources.py. Both grades have the same straps, so
+# one committed fragment serves both.
+LANDING_PITCH_UM := 50
+VIEWS_INPUTS := flow/views.tcl flow/corner.tcl constraints/mpie_func.sdc constraints/mpie_shift.sdc \
+  scripts/power_sources.py
+VIEWS_KEY := $(call content_key,$(VIEWS_INPUTS),$(FINISH_KEY) $(LANDING_PITCH_UM))
 VIEWS_STAMP := $(PNR_DIR)/.stamp-views-$(VIEWS_KEY)
 view = $(call timed,$(1) RUN_DIR=$(PNR_DIR) $(OPENROAD) flow/views.tcl,$(PNR_LOGS)/$(2).log)
 
@@ -183,11 +190,14 @@ $(VIEWS_STAMP): | $(FINISH_STAMP)
 	$(call view,VIEW=model CORNER=ss,7_views_ss)
 	$(call view,VIEW=model CORNER=tt,7_views_tt)
 	$(call view,VIEW=model CORNER=ff,7_views_ff)
+	openroad -python -no_init scripts/power_sources.py $(PNR_DIR)/6_final.odb $(LANDING_PITCH_UM) \
+	  -o $(VIEWS_DIR)/mpie_sources.toml
 	touch $@
 
 # Committed views
 # The abstract is the same for both grades and is committed once, under
-# views/. Each grade's three timing models go under views/GRADE/. Sign-off compares them with the
+# views/, and so are the supply feed points, under signoff/. Each grade's
+# three timing models go under views/GRADE/. Sign-off compares them with the
 # ones just built ([[rebuilt]]). This target is the only way they change.
 COMMITTED_VIEWS_DIR := views
 COMMITTED_MODELS := mpie_ss.lib mpie_tt.lib mpie_ff.lib
@@ -198,6 +208,7 @@ refresh-views: views
 	mkdir -p $(COMMITTED_VIEWS_DIR)/$(GRADE)
 	cp $(VIEWS_DIR)/mpie.lef $(COMMITTED_VIEWS_DIR)/
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_MODELS)) $(COMMITTED_VIEWS_DIR)/$(GRADE)/
+	cp $(VIEWS_DIR)/mpie_sources.toml signoff/mpie_sources.toml
 
 clean::
 	rm -rf $(PNR_DIR)/5_*.odb $(PNR_DIR)/6_final.* $(PNR_DIR)/route.guide $(VIEWS_DIR)

@@ -1,5 +1,6 @@
 # Speed grades: signoff run signoff/mpie.toml -D grade=1125
-include = ["signoff/mpie_$grade.toml", "signoff/mpie.limits.toml"]
+# The supply feed points come from scripts/power_sources.py (make refresh-views).
+include = ["signoff/mpie_$grade.toml", "signoff/mpie.limits.toml", "signoff/mpie_sources.toml"]
 name = "mpie-$grade"
 design = "design-$grade.json"
 patience = 4
@@ -95,3 +96,7 @@ built = "build/mpie-$grade/views/mpie.lef"
 [[rebuilt]]
 committed = "views/$grade/mpie_*.lib"
 built = "build/mpie-$grade/views/mpie_*.lib"
+
+[[rebuilt]]
+committed = "signoff/mpie_sources.toml"
+built = "build/mpie-$grade/views/mpie_sources.toml"
