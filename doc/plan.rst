@@ -328,6 +328,10 @@ capture's bank control and the solver's multipliers shared leaf nets 60 um
 wide, whose far ends arrived late (port skew 54.7 ps against 47 ps) and slow
 (87 ps of clock slew at TT against 60 ps). Clock nets route on M5 to M7 at
 twice the minimum spacing. The layers' width tables allow no double width.
+The global-route sessions route the clock nets at default spacing and put
+the rule back before they write the database, since the global router's
+accounting of the rule left overflow that no reroute could clear, and every
+hold buffer then cost a full congestion loop (run grt-1).
 
 The builder balances each gate's subtree in itself but not the subtrees
 against each other. On the 12-column placement the gated branches' mean

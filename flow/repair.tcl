@@ -36,7 +36,22 @@ proc estimate {} {
 if {$wires eq "extracted"} {
   read_spef $run_dir/6_final.spef
 }
+# The global router charges a clock_2s net 100 times its edge cost where no
+# layer has room for its double spacing, and may refund only the edge cost on
+# rip-up. At the aclk gates this left 198 tracks of usage that belong to no
+# net on three edges of capacity 24, so every incremental route after a hold
+# buffer ran all 100 congestion iterations (4.5 s a buffer). The clock nets
+# are therefore routed globally at default spacing, and get their rule back
+# before the database is written, for the detailed router.
+set clock_rules {}
 if {$wires eq "global"} {
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend clock_rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
   set_routing_layers -signal M2-M7 -clock M5-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_iterations 100 -congestion_report_file $report_dir/grt_congestion_[join $steps _].rpt -verbose
@@ -104,5 +119,8 @@ if {$steps eq "report"} {
 }
 if {$wires eq "global"} {
   write_guides $run_dir/route.guide
+}
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
 }
 write_db $run_dir/$::env(TO).odb

@@ -45,6 +45,7 @@ signoff-9a    74cd5b0         slack, clocks   +8.4      0.0        +4.8    n/a  
 eco-7         74cd5b0         views           +11.9     0.0        +5.1    n/a          0           n/a        ``eco-7.rst``
 signoff-9     74cd5b0         sign-off        +14.3     0.0        +4.6    n/a          0           8,416      ``signoff-9.rst``
 release-1     74cd5b0         sign-off        +14.3     0.0        +4.6    0            0           8,416      ``release-1.rst``
+grt-1         74cd5b0         global route    +10.2     0.0        +4.7    0            n/a         8,503      ``grt-1.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -131,6 +132,11 @@ synthesis to views, the whole sign-off run and the project's checks, SIGNOFF
 PASS. Its figures are sign-off's and equal signoff-9's; its overflow is the
 global route's, its DRC figure the deck's judged markers (the router's are
 0 too).
+
+grt-1 is the global-route stage with the clock nets routed globally at
+default spacing, from release-1's tree database; its slack and hold are its
+last reports (setup at ss, hold at ff), its overflow the global routes', and
+its area that after the stage's repairs.
 
 The layout picture ``mpie_final.png`` is eco-7's final database
 (signoff-9), ``route-7_congestion.png`` the congestion map of route-7's last
