@@ -4,10 +4,12 @@
 # like those of flow/pnr.mk, so a stage runs again exactly when something
 # upstream changed.
 
-OPENROAD_ROUTE := openroad -no_init -exit -threads 14
-# The ECO sessions run alone, and the route session routes the whole
-# design, so they get 14 threads.
-OPENROAD_ECO := openroad -no_init -exit -threads 14
+# The route session and the ECO sessions get 7 threads, so that the two
+# grades route side by side in 14 of the machine's 15 cores. The count is
+# fixed and part of the stages' keys, since routes can differ with it.
+ROUTE_THREADS := 7
+OPENROAD_ROUTE := ROUTE_THREADS=$(ROUTE_THREADS) openroad -no_init -exit -threads $(ROUTE_THREADS)
+OPENROAD_ECO := openroad -no_init -exit -threads $(ROUTE_THREADS)
 VIEWS_DIR := $(PNR_DIR)/views
 POST_STAMPS := cts grt route eco finish views
 post_clear = rm -f $(foreach stage,$(wordlist $(1),$(words $(POST_STAMPS)),$(POST_STAMPS)),$(PNR_DIR)/.stamp-$(stage)-*)
@@ -84,7 +86,7 @@ congestion: $(GRT_STAMP)
 
 # Detailed route
 ROUTE_INPUTS := flow/route.tcl flow/setup.tcl constraints/mpie_func.sdc
-ROUTE_KEY := $(call content_key,$(ROUTE_INPUTS),$(GRT_KEY))
+ROUTE_KEY := $(call content_key,$(ROUTE_INPUTS),$(GRT_KEY) $(ROUTE_THREADS))
 ROUTE_STAMP := $(PNR_DIR)/.stamp-route-$(ROUTE_KEY)
 
 route: $(ROUTE_STAMP)

@@ -5,7 +5,7 @@ set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/mpie-
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/mpie_func.sdc"}]
 set report_dir $run_dir/reports
 file mkdir $report_dir
-set_thread_count 14
+set_thread_count $::env(ROUTE_THREADS)
 
 read_db $run_dir/5_2_grt.odb
 source [expr {[info exists ::env(SETUP_TCL)] ? $::env(SETUP_TCL) : "$flow_dir/setup.tcl"}]
