@@ -11,7 +11,9 @@ faults of the 12-column alignment and accumulator the bench's 2,048-lag
 comparison sees (run function-2). That change had no review of the plan of
 its own. Rows W1 and W2 are faults of the register file (``mpie_regs``)
 found by reading the RTL after the freeze. Their runs failed on the frozen
-RTL and pass on the fixed one. Test names are runs of the top-level
+RTL and pass on the fixed one. Rows G1 to G4 come from the review of the
+plan for the 1.125 GHz speed grade, and are covered by flow runs and sign-off
+runs rather than by the testbench, which stays as it was for that grade. Test names are runs of the top-level
 testbench (``+test=NAME``) unless a row says otherwise.
 
 .. list-table::
@@ -186,3 +188,47 @@ testbench (``+test=NAME``) unless a row says otherwise.
      - ``reset_window``. On the frozen RTL, with ``axi_rst_n`` falling 6 or
        7 edges ahead of a waiting read's answer, the dropped read still
        counted the index up
+   * - G1
+     - A 1.125 GHz build given the 1.0625 GHz constraints by mistake. The
+       limits give clk at most 941.2 ps, so sign-off of ``mpie-1125``
+       would pass it, and two grades build two sets of timing models under
+       one set of committed names.
+     - high
+     - ``signoff/mpie.toml -D grade=1125`` names the run ``mpie-1125`` and
+       includes the grade's clocks and port budgets and
+       ``design-1125.json``, whose clk ``target_ns`` of 0.8889 holds the
+       SDC's period, since sign-off binds the period to the locked entry
+       of the clock's name. Each grade builds in ``build/mpie-GRADE`` and
+       commits its models under ``views/GRADE/``.
+     - run grades-1: the 1125 run with ``-D constraints=1062`` fails
+       ``target/clk`` (0.9412 ns, at most 0.8889), and passes with its own
+       constraints. CI runs the early check of both grades and
+       ``test-grades``
+   * - G2
+     - Sign-off feeds every M7 strap along its whole length, a landing
+       density that no chip provides. A strap fed only at its ends drops
+       far more over the SRAM row.
+     - high
+     - Sign-off feeds the straps at the landing pitch that the integration
+       notes state (50 um), from ``signoff/mpie_sources.toml``, which
+       ``scripts/power_sources.py`` writes from the database's straps.
+     - run ir-1 (pitches of 30 to 75 um, the strap ends and the ring alone
+       on release-1's layout at 888.9 ps) and each grade's sign-off drop
+   * - G3
+     - The port-register window shrinks to 44.4 ps at 1.125 GHz, and a tree
+       with shorter balance chains may move port registers out of it.
+     - medium
+     - The ECO stage's skew target and the clock report's window come from
+       the SDC's period. SLVT clock cells cut the tree's insertion, and
+       port skew at the tree stage fell from 33.2 to 18.6 ps.
+     - runs cts-5 (tree stage) and the ``mpie-1125`` sign-off's port skew
+   * - G4
+     - The floorplan sized the core from the netlist at 52%, so a grade
+       with more cell area would get a different core, pins and straps,
+       and another abstract.
+     - medium
+     - Both grades take release 1.0's core (205.308 x 166.050 um). The
+       floorplan check holds the outline to it and the start to 52% within
+       one point.
+     - the floorplan check of each grade, and the one committed abstract
+       that both grades' rebuilds are compared with

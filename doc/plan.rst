@@ -930,3 +930,99 @@ Not checked: current density in the single V5 and V6 cuts of the stacks (up
 to 66 uA in a rail stack and 80 uA in an SRAM stack on route-3's workload).
 The kit has no current limits in its technology LEF, and sign-off does not
 judge current density.
+
+Speed grade 1.125 GHz
+---------------------
+
+The same RTL is also built for lanes that run at a higher symbol rate, with
+clk at 888.9 ps (1.125 GHz) instead of 941.2 ps. Both grades are built and
+signed off from one commit. Everything of the 1.0625 GHz grade holds at the
+faster one except the periods and what follows from them: aclk is 1,777.8
+ps, ``axi_clk_en`` and the scan ports in func mode take half the clk period
+(444 ps), the resets' bound is one clk period, and port registers must lie
+within 44.4 ps of the mean arrival. The neighbours' budgets stay in
+picoseconds (capture 376 ps, result 423 ps, AXI 941 ps), so the block's own
+share of those paths shrinks.
+
+Grades and names
+~~~~~~~~~~~~~~~~
+
+``make GRADE=1125`` builds in ``build/mpie-1125`` and ``make`` (``GRADE=1062``)
+in ``build/mpie-1062``, so the grades run side by side. The functional SDC
+takes the grade from ``GRADE`` and holds the one table of periods, from which
+the Makefile also takes synthesis's target. Sign-off of a grade is
+``signoff run signoff/mpie.toml -D grade=1125``, named ``mpie-1125``, with the
+grade's clocks and port budgets in ``signoff/mpie_1125.toml`` and its design
+file ``design-1125.json``. The design file differs from ``design.json`` only
+in clk's period and target (``scripts/grade_design.py``), so the bench and
+the power workload run at the grade's period and sign-off holds the SDC's
+period to the target. The target does the holding because sign-off binds a
+clock's period to the first entry of its name, which is the limits' 941.2
+ps (run grades-1). Each grade commits its timing models under
+``views/GRADE/``, and both share the abstract ``views/mpie.lef``.
+
+Both grades keep release 1.0's outline: the floorplan fixes the core at
+205.308 x 166.050 um, so pins, SRAM places and straps are 1.0's, and each
+grade must still start at 52% within one point. At that core each 1% of
+synthesized cell area moves the start by about 0.23 points.
+
+Where the period comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's routed layout timed at 888.9 ps misses setup at 139
+endpoints, worst -40.4 ps, all in the accumulator, the solver and one in
+the register file (run speed-1). Every path is about 800 ps of cells with
+26 to 49 ps of wire on average, and the 5% derates on the clock paths that
+launch and capture do not share cost 10 to 16 ps. The worst path starts at
+the solver's lane select, an RVT flop with a fan-out of 32. So the levers
+are taken in this order, each judged at the tree stage or the global route.
+
+Threshold voltage. The resizer swaps cells to SLVT on failing paths at every
+stage. The specification allows 35% of instances in SLVT, and the idle
+budget is the other bound, since SLVT leakage counts in idle power. In
+release-1's power report at TT an LVT cell leaks 1.5 nW on average, an RVT
+cell 0.09 nW and an SLVT cell 16.5 nW, so a swap to SLVT adds about 15 nW.
+Release-1 drew 22.2 mW of standard-cell power on the workload and 2.40 mW at
+idle, almost all of it dynamic, so at 1.125 GHz about 23.5 and 2.54 mW. The
+idle ratio stays within 15% while the added leakage X meets
+(2.54 + X) / (23.5 + X) <= 0.15, that is X up to 1.16 mW, or about 70,000
+SLVT cells. That is more than the block has, so the 35% share binds first
+(about 23,000 instances), and the flow leaves the swaps to the resizer,
+with ``scripts/slvt_share.tcl`` holding the share.
+
+The clock tree. Release 1.0's registers see a mean insertion of 438 ps at ss
+over 11 to 19 levels, of which 4.2 on average are delay buffers that the
+tree builder or the balance step added. Trials at the tree stage (run cts-5)
+showed that the builder's delay buffers come from its balance of each
+gate's subtree against its insertion delay, and that building without them
+leaves the control branches 200 ps early with no head to delay the ungated
+ones. SLVT tree buffers and clock gates shortened every stage instead: the
+registers' mean arrival at the tree stage fell from 495 to 411 ps
+(placement estimate), the balance step needed 51 delay buffers instead of
+101, and port skew fell from 33.2 to 18.6 ps against the 44.4 ps window.
+On the first setup repair of the tree stage the worst path started 27 ps
+better and the resizer needed 160 Vt swaps instead of 198. The thousand
+SLVT clock cells add some 20 uW of leakage at TT.
+
+RTL. The paths that remain after these two are read from the path report of
+the global route and of the routed layout. A change would name its path and
+slack, keep the record time within 93,000 cycles and the testbench passing,
+and both grades would be built again from it.
+
+Global route run time. The global route's hold session at ff took over
+1,300 s in every build, at 4.5 s a hold buffer, because the global router
+charged clock nets with the double-spacing rule 100 times their cost on
+three edges at the aclk gates and refunded only the plain cost, which left
+overflow that no reroute could clear (run grt-1). The global-route sessions
+now route the clock nets at default spacing and put the rule back before
+writing the database. On release-1's tree database the stage took 1,685 s
+instead of 2,605 s, with no overflow.
+
+Supply landing. The specification has the chip grid land on the block's M7
+straps. On release-1's layout at 888.9 ps, feed points every 50 um along
+each strap kept the drop at 2.03% (VSS), at the phase that puts the top of
+the SRAM row midway between two landing rows; 75 um failed, and feeds at
+the strap ends only or on the ring alone gave about 9% (run ir-1). Sign-off
+of both grades feeds the straps every 50 um (``signoff/mpie_sources.toml``,
+written by ``scripts/power_sources.py``), and the integration notes ask the
+chip for that pitch.
