@@ -3,22 +3,24 @@ Chipatora-MPIE integration notes
 
 ``mpie`` is the reflection estimator of one line-side lane, and the DSP
 places eight of them, one per lane. Each is a hard block on ASAP7 trimmed to
-seven metals, with one supply (VDD and VSS), one clock (``clk``, 1.0625 GHz)
-and the AXI clock made inside from the phase that the chip's clock controller
-gives on ``axi_clk_en``. The lane equalizer abuts the west edge, the
-long-span canceller abuts the east edge, and the register bus and the clock,
-reset and test pins come in from the north. The ten SRAMs stand in one row
-along the south edge, which has no pins.
+seven metals, with one supply (VDD and VSS), one clock (``clk``) and the AXI
+clock made inside from the phase that the chip's clock controller gives on
+``axi_clk_en``. The lane equalizer abuts the west edge, the long-span
+canceller abuts the east edge, and the register bus and the clock, reset and
+test pins come in from the north. The ten SRAMs stand in one row along the
+south edge, which has no pins.
 
-The block is signed off in run ``signoff-9``: the RTL of commit 74cd5b0 on
-its ninth routed layout (run ``route-9``), finished by the ECO stage of run
-``eco-7``. Release 1.0 (commit a559f2b) rebuilt it from a clean checkout
-in run ``release-1`` with the same figures, and its rebuilt abstract and
-timing models equal the committed ones. The views under ``views/`` are
-that layout's, and they take precedence over the numbers here (see Views).
-route-9 keeps route-4's floorplan, pins and grid, so the figures read from
-route-4's databases below hold for it too. Placement, tree and scan chains
-are route-9's own.
+The block comes in two speed grades from one RTL: ``mpie-1062`` with clk at
+1.0625 GHz (941.2 ps) and ``mpie-1125`` at 1.125 GHz (888.9 ps). Both have
+the same outline, pins, SRAM places and M7 straps, and one abstract
+(``views/mpie.lef``), so the chip floorplan takes either. Each grade has its
+own timing models (``views/1062/``, ``views/1125/``) and must be timed with
+its own. Figures below are the 1.0625 GHz grade's unless a table gives both.
+
+Release 1.0 (commit a559f2b) is the 1.0625 GHz grade alone, signed off in
+run ``signoff-9`` and rebuilt from a clean checkout in run ``release-1``.
+Its layout keeps route-4's floorplan, pins and grid, so the figures read
+from route-4's databases below hold for every later layout too.
 
 Outline and placement
 ---------------------
@@ -105,28 +107,51 @@ track length taken by the grid    9.2% of M6, 22.7% of M7
 ================================  ======================================================
 
 The block's limit for static drop is 2.5% on each rail, computed inside the
-block with ideal supplies on its M7 pins and the workload's power at TT.
-Sign-off feeds every M7 pin shape along its whole length, which takes the
-chip grid to land on the straps all over the block. The grid is designed for
-half of the limit (8.75 mV of 0.7 V), which leaves the other half to the chip
-grid and a margin for a placement and clock tree that draw more than the ones
-it was sized on. In route-9 the drop is at most 1.16% (8.12 mV) on VSS and
-0.68% (4.79 mV) on VDD (run ``signoff-9``), the worst beside the SRAM clock
-buffers along the top of the SRAM row. The chip grid's own drop up to the M7
-pins adds to these figures. The drop rests on the specification's SRAM power
-(7 mW for each 256x128 macro and 4 mW for each 256x64) and on a typical-only
-SRAM model, so it is an estimate.
+block with ideal supplies at the chip's landing points on its M7 pins and the
+workload's power at TT. The drop rests on the specification's SRAM power (7 mW
+for each 256x128 macro and 4 mW for each 256x64) and on a typical-only SRAM
+model, so it is an estimate. The chip grid's own drop up to the landing
+points adds to it.
+
+Supply landing
+~~~~~~~~~~~~~~
+
+**The chip grid must land on every M7 strap of the block, VDD and VSS, and
+on the two M7 sides of the ring, at least every 50 um along each.** Sign-off
+judges both grades with feed points every 50 um along each strap, centred on
+its span, which puts the worst spot (the top of the SRAM row, beside the
+SRAM clock buffers, at y 86 um) midway between two landing rows, the worst
+phase for it. Other phases were not run. The points are in ``signoff/mpie_sources.toml``, written by
+``scripts/power_sources.py`` from the final database.
+
+=====================================  =======  =================  =================
+Feed points, on release 1.0's layout   clk      VDD                VSS
+=====================================  =======  =================  =================
+whole length of every strap            941.2    0.68% (4.79 mV)    1.16% (8.12 mV)
+every 30 um                            888.9    0.97% (6.81 mV)    1.62% (11.3 mV)
+every 50 um                            888.9    1.39% (9.71 mV)    2.03% (14.2 mV)
+every 50 um                            941.2    1.31% (9.20 mV)    1.92% (13.4 mV)
+every 60 um, a row at the worst spot   888.9    1.75% (12.2 mV)    1.98% (13.9 mV)
+every 75 um                            888.9    2.14% (15.0 mV)    2.50% (17.5 mV)
+strap ends only                        888.9    9.17% (64.2 mV)    8.72% (61.0 mV)
+ring alone, all four sides             888.9    9.75% (68.3 mV)    9.13% (63.9 mV)
+=====================================  =======  =================  =================
+
+These come from run ir-1, with the 1.125 GHz constraints on release 1.0's
+layout where clk is 888.9 ps. A chip that lands only at the block's edge,
+at the strap ends or on the ring, sees nearly four times the limit, with the
+worst drop over the middle of the SRAM row.
 
 Clocks
 ------
 
-=========  ==================================================  =========================
-Clock      Source                                              Period
-=========  ==================================================  =========================
-``clk``    port ``clk``                                        941.2 ps (1.0625 GHz)
-aclk       output of the root clock gate ``u_cg_aclk`` on      1882.4 ps (531.25 MHz)
-           ``clk``, enabled by ``axi_clk_en``
-=========  ==================================================  =========================
+=========  ==============================================  ======================  ======================
+Clock      Source                                          ``mpie-1062``           ``mpie-1125``
+=========  ==============================================  ======================  ======================
+``clk``    port ``clk``                                    941.2 ps (1.0625 GHz)   888.9 ps (1.125 GHz)
+aclk       output of the root clock gate ``u_cg_aclk``     1882.4 ps               1777.8 ps
+           on ``clk``, enabled by ``axi_clk_en``
+=========  ==============================================  ======================  ======================
 
 ``axi_clk_en`` is the AXI clock's phase from the chip's clock controller. It
 is high in every second ``clk`` cycle and selects the aclk edges (see the
@@ -170,7 +195,9 @@ Port budgets
 ------------
 
 These are the external delays in the SDC. A neighbour must fit its side of
-each path in the budget given.
+each path in the budget given. The budgets on the neighbours' paths are the
+same at both grades, so the block's own share of each path is smaller at
+1.125 GHz.
 
 =================================  =====  ===============================================
 Ports                              Clock  The neighbour must meet
@@ -184,10 +211,11 @@ Ports                              Clock  The neighbour must meet
 ``res_ready``                      clk    launch and wire, arriving within 423 ps
 ``s_axi_*`` inputs                 aclk   launch and wire, arriving within 941 ps
 ``s_axi_*`` outputs                aclk   wire and logic to its register within 941 ps
-``axi_clk_en``                     clk    arriving within 470 ps
-``scan_in``, ``scan_out``          clk    470 ps each way in func mode (for a chip-level
-                                          test mux on shared pins), 2 ns each way in
-                                          shift mode
+``axi_clk_en``                     clk    arriving within half the clk period (470 ps
+                                          at 1.0625 GHz, 444 ps at 1.125 GHz)
+``scan_in``, ``scan_out``          clk    half the clk period each way in func mode (for
+                                          a chip-level test mux on shared pins), 2 ns
+                                          each way in shift mode
 ``rst_n``, ``axi_rst_n``                  asynchronous
 =================================  =====  ===============================================
 
@@ -230,20 +258,24 @@ each chain in simulation.
 Views
 -----
 
-``make views`` writes the hand-off views from the final database into
-``build/mpie/views/``. ``make refresh-views`` copies the abstract and the
-three timing models into ``views/``, where they are committed, each with a
-header line that names its generator. Sign-off compares the committed copies
-with the ones just built. The GDS, netlist, SPEF and SDC are not committed.
+``make views GRADE=1062`` (or ``1125``) writes a grade's hand-off views from
+its final database into ``build/mpie-GRADE/views/``. ``make refresh-views``
+copies the abstract into ``views/`` and the grade's three timing models into
+``views/GRADE/``, where they are committed, each with a header line that
+names its generator and grade. The models' library names carry the grade
+(``mpie_1125_ss``), and the cell is ``mpie`` in each. Sign-off of each grade
+compares the committed copies with the ones just built, the abstract for both
+grades against the one file. The GDS, netlist, SPEF and SDC are not
+committed.
 
 =====================  ==============================================================
 File                   Contents
 =====================  ==============================================================
 ``mpie.lef``           abstract: outline, signal pins, VDD and VSS on their M7 straps,
                        obstructions on M1 to M7
-``mpie_ss.lib``        timing model at SS 0.63 V 100 C, for setup
-``mpie_tt.lib``        timing model at TT 0.70 V 25 C, typical
-``mpie_ff.lib``        timing model at FF 0.77 V 0 C, for hold
+``GRADE/mpie_ss.lib``  timing model at SS 0.63 V 100 C, for setup
+``GRADE/mpie_tt.lib``  timing model at TT 0.70 V 25 C, typical
+``GRADE/mpie_ff.lib``  timing model at FF 0.77 V 0 C, for hold
 ``mpie.gds``           final layout on M1 to M7 (the SRAMs are empty cells)
 ``mpie.v``             final netlist, without fill and tap cells
 ``mpie.spef``          parasitics of the final layout
@@ -300,13 +332,10 @@ Not checked
   its M7 straps have not been tried.
 - The timing models have not been compared with the flat timing of the
   block.
-- The chip grid's drop up to the block's M7 pins has not been computed, nor
-  the block's drop with the chip's actual landing pattern on the straps. A
-  chip grid that reached the straps only at the block's north and south
-  edges would add far more than the block's figure: a hand estimate for the
-  standard cells alone (about 32 mA over 52 straps of 0.288 um M7, 170 um
-  long, 1.39 ohm/um, fed from both ends) gives about 18 mV (2.6%) along the
-  straps. The chip grid must land on the straps across the block.
+- The chip grid's drop up to the block's M7 pins has not been computed.
+  The block's drop was judged with landing points every 50 um at the phase
+  that puts its worst spot midway between rows, and at 30, 60 and 75 um at
+  one phase each, not at every phase.
 - Sign-off extracts the layout with the kit's RC rules, in which M7 has M8
   above it. The flow and the timing models use the rules trimmed to seven
   metals. The two were not compared.
