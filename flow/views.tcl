@@ -68,6 +68,26 @@ if {$view eq "abstract"} {
   }
   set lef [string replace $lef $obstruction $obstruction "\n$supply_pins"]
 
+  # obstructions
+  # write_abstract_lef bloats each occupied layer into one rectangle whose
+  # lower edge follows the layout's lowest shape (y 0.139 um in release 1.0,
+  # 0.337 um in the first 1.125 GHz build). Each layer is obstructed over the
+  # whole outline instead, so that the abstract follows the outline alone and
+  # the speed grades share one.
+  set die_width [format %g [expr {double([[$block getDieArea] xMax]) / $dbu}]]
+  set die_height [format %g [expr {double([[$block getDieArea] yMax]) / $dbu}]]
+  set obstruction [string first "\n  OBS\n" $lef]
+  set closing [string first "\n  END\nEND mpie\n" $lef $obstruction]
+  if {$obstruction < 0 || $closing < 0} {
+    error "views.tcl: the abstract has no obstruction block"
+  }
+  set layers [regexp -all -inline -line {^    LAYER (\S+) ;$} [string range $lef $obstruction $closing]]
+  set obstructions "\n  OBS\n"
+  foreach {line layer} $layers {
+    append obstructions "    LAYER $layer ;\n     RECT  0 0 $die_width $die_height ;\n"
+  }
+  set lef [string replace $lef $obstruction [expr {$closing - 1}] [string trimright $obstructions \n]]
+
   # signal pins
   # Capture is on the west edge and the result port on the east edge, both on
   # M4. AXI, clock, reset and test are on the north edge, on M5.
