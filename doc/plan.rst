@@ -645,21 +645,20 @@ comes from their layouts in the kit (``scripts/cell_cuts.py``), since their
 LEF obstructions leave some out (SDFHx1 has 15 V1 cuts in its layout and 11
 in its LEF).
 
-The skew session mends port skew that the routes added after the tree
-stage's balance step. That step delays early gates with BUFx2 chains, judged
-on placement wires, up to the 75th percentile of the registers' arrivals (see
-Clock tree). On route-9's routed layout the register file's read-data gate,
-delayed there by one buffer, came 51 ps after the mean, and sign-off
-(signoff-9a) read 51.2 ps of port skew against 47.1 ps. The session reads the routed
-extraction at ss. A gate of clk whose latest register lies more than 39 ps
-after the mean of clk's registers loses buffers of its delay chain, nearest
-first, as many as their measured delay keeps within the lateness of the
-gate's mean arrival (``flow/clock_skew.tcl``). It comes first, since the
-hold and setup sessions must see the paths at the trimmed gates as they
-end up. On route-9's routed database (run eco-7) it took one buffer each from
-two gates (24.7 and 25.3 ps), and signoff-9 then read 37.3 ps. The AXI clock's
-gates are left alone, because their registers are judged against their own
-mean, where signoff-9 read 7.8 ps of port skew against 94.1 ps.
+Release 1.0's ECO stage began with a skew session, which mended port skew
+that the routes added after the tree stage's balance step. On route-9's
+routed layout the register file's read-data gate, delayed by one balance
+buffer, came 51 ps after the registers' mean, against 47.1 ps (signoff-9a).
+The session took buffers of such a gate's delay chain back off, nearest
+first, as many as their measured delay kept within the gate's lateness, and
+on route-9 (run eco-7) it took one buffer each from two gates, after which
+signoff-9 read 37.3 ps. With SLVT clock cells (see Speed grade 1.125 GHz)
+the tree stage keeps the port registers inside the window by itself: on the
+routed layouts of runs route-10 and route-11 the session found no gate with
+a register more than 39.1 ps (1.0625 GHz) or 36.4 ps (1.125 GHz) after the
+mean, and passed both databases on unchanged. The stage therefore has no
+skew session now, and its procedures, which repeated those of the balance
+step, are gone with it.
 
 ``flow/eco.tcl`` also has a clock session (``STEP=clock``,
 ``flow/clock_eco.tcl``) that gives the tree stage's leaf-net mend (see Clock

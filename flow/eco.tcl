@@ -1,6 +1,5 @@
 # Timing ECO of mpie on the routed database, one corner and one mode a session:
-# late clock branches (STEP=skew), clock pin slew (clock), setup and slew
-# (setup), or hold (hold)
+# clock pin slew (STEP=clock), setup and slew (setup), or hold (hold)
 #
 # A session edits and places cells and gives the changed nets new guides by
 # incremental global routing, and routes nothing in detail: the stage's
@@ -50,15 +49,6 @@ if {$step eq "clock"} {
   set slow_nets [dict size [slow_clock_nets $clock_target]]
   utl::report [format "ECO %s: %d clock nets with register clock pins over %.1f ps" $name $slow_nets $clock_target]
   set clean [expr {$slow_nets == 0}]
-} elseif {$step eq "skew"} {
-  # The skew session aims MARGIN ps under the port-skew limit, 5% of clk's
-  # period after the mean clock arrival of clk's registers.
-  source $flow_dir/clock_skew.tcl
-  set skew_target [expr {0.05 * [get_property [get_clocks clk] period] - $margin}]
-  lassign [late_gates $skew_target] skew_mean skew_trims
-  utl::report [format "ECO %s: clk registers' mean %.1f ps, %d gates with a register over %.1f ps after it" \
-    $name $skew_mean [llength $skew_trims] $skew_target]
-  set clean [expr {[llength $skew_trims] == 0}]
 } else {
   set before [worst]
   set slew_before [expr {$step eq "setup" ? [violations] : 0}]
@@ -106,13 +96,6 @@ if {$step eq "hold"} {
 } elseif {$step eq "clock"} {
   # groups of sinks up to 20 um across, the tree's cluster diameter
   mend_clock_nets [slow_clock_nets $clock_target] 20
-} elseif {$step eq "skew"} {
-  foreach trim $skew_trims {
-    lassign $trim gate late saved buffers
-    utl::report [format "ECO %s: %s, %d registers %.1f ps late on average, %d delay buffers taken (%.1f ps)" \
-      $name [$gate getName] [llength [skew_registers $gate]] $late [llength $buffers] $saved]
-    trim_gate $gate $buffers
-  }
 } else {
   repair_design
   repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose

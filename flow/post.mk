@@ -110,9 +110,11 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 # mended every clock pin over 60 ps at TT on route-4 but moved 1,694
 # register arrivals by more than 2 ps, up to 24 ps later on capture and
 # register-file flops (runs/eco-3.rst), so the stage leaves it out.
-# The skew session comes first, because the clock edits that it makes move
-# setup and hold of the paths at the gates that it trims (flow/clock_skew.tcl);
-# it aims 8 ps under the port-skew limit, for the route of every net.
+# A skew session took delay buffers off late gated branches here until the
+# tree stage kept port registers within the window by itself: on both grades'
+# routed layouts of runs route-10 and route-11 it found no gate with a
+# register over its target (5% of the clk period less 8 ps after the mean),
+# so the stage has none.
 #
 # Margins: the sessions' own extraction read route-4's worst hold pin at
 # -11.4 ps where signoff-4 read -11.3 ps, and setup at +0.9 ps where
@@ -124,12 +126,11 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 ROUTE_SPEF := $(PNR_DIR)/5_3_route.spef
 eco = $(call timed,STEP=$(1) CORNER=$(2) MARGIN=$(3) FROM=$(4) TO=$(5) $(6) SPEF=$(ROUTE_SPEF) RUN_DIR=$(PNR_DIR) \
   $(OPENROAD_ECO) flow/eco.tcl,$(PNR_LOGS)/$(5)_$(1)_$(2).log)
-ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/clock_skew.tcl flow/stack_cuts.tcl scripts/cell_cuts.py flow/extract.tcl \
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/stack_cuts.tcl scripts/cell_cuts.py flow/extract.tcl \
   flow/legalize.tcl flow/corner.tcl constraints/mpie_func.sdc constraints/mpie_shift.sdc
 ECO_HOLD_MARGIN := 8
 ECO_SETUP_MARGIN := 5
-ECO_SKEW_MARGIN := 8
-ECO_KEY := $(call content_key,$(ECO_INPUTS),$(ROUTE_KEY) $(STACK_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SKEW_MARGIN))
+ECO_KEY := $(call content_key,$(ECO_INPUTS),$(ROUTE_KEY) $(STACK_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 ECO_STAMP := $(PNR_DIR)/.stamp-eco-$(ECO_KEY)
 
 eco: $(ECO_STAMP)
@@ -138,8 +139,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	$(call post_clear,4)
 	rm -f $(PNR_DIR)/5_3_route.spef $(PNR_DIR)/5_4_eco*.spef
 	$(call timed,FROM=5_3_route RUN_DIR=$(PNR_DIR) $(OPENROAD) flow/extract.tcl,$(PNR_LOGS)/5_3_route_extract.log)
-	$(call eco,skew,ss,$(ECO_SKEW_MARGIN),5_3_route,5_4_eco_skew)
-	$(call eco,setup,ss,$(ECO_SETUP_MARGIN),5_4_eco_skew,5_4_eco_setup)
+	$(call eco,setup,ss,$(ECO_SETUP_MARGIN),5_3_route,5_4_eco_setup)
 	$(call eco,hold,ff,$(ECO_HOLD_MARGIN),5_4_eco_setup,5_4_eco_hold)
 	$(call eco,hold,ff,$(ECO_HOLD_MARGIN),5_4_eco_hold,5_4_eco_scan,$(SHIFT))
 	$(call eco,hold,ss,$(ECO_HOLD_MARGIN),5_4_eco_scan,5_4_eco_late)
