@@ -1,5 +1,6 @@
 # Timing ECO of mpie on the routed database, one corner and one mode a session:
-# clock pin slew (STEP=clock), setup and slew (setup), or hold (hold)
+# clock pin slew (STEP=clock), setup and slew (setup), slew and load alone
+# (design), or hold (hold)
 #
 # A session edits and places cells and gives the changed nets new guides by
 # incremental global routing, and routes nothing in detail: the stage's
@@ -49,6 +50,13 @@ if {$step eq "clock"} {
   set slow_nets [dict size [slow_clock_nets $clock_target]]
   utl::report [format "ECO %s: %d clock nets with register clock pins over %.1f ps" $name $slow_nets $clock_target]
   set clean [expr {$slow_nets == 0}]
+} elseif {$step eq "design"} {
+  # The design session repairs slew and load to MARGIN percent under their
+  # limits. Run in the shift mode, it reaches the scan enable's net, which
+  # repair leaves alone in func mode, where case analysis holds it at 0.
+  utl::report [format "ECO %s: %d slew and load misses, repair to %.0f%% under the limits" \
+    $name [violations] $margin]
+  set clean 0
 } else {
   set before [worst]
   set slew_before [expr {$step eq "setup" ? [violations] : 0}]
@@ -96,6 +104,8 @@ if {$step eq "hold"} {
 } elseif {$step eq "clock"} {
   # groups of sinks up to 20 um across, the tree's cluster diameter
   mend_clock_nets [slow_clock_nets $clock_target] 20
+} elseif {$step eq "design"} {
+  repair_design -slew_margin $margin -cap_margin $margin
 } else {
   repair_design
   repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose

@@ -110,6 +110,10 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 # mended every clock pin over 60 ps at TT on route-4 but moved 1,694
 # register arrivals by more than 2 ps, up to 24 ps later on capture and
 # register-file flops (runs/eco-3.rst), so the stage leaves it out.
+# In func mode the scan enable is held at 0 and repair leaves its net alone,
+# so a design session in the shift mode repairs its slew and load, 10% under
+# the limits as at the global route: after route-11's route of every net two
+# of its pins read 327 and 324 ps at ss against 320 ps (signoff-11).
 # A skew session took delay buffers off late gated branches here until the
 # tree stage kept port registers within the window by itself: on both grades'
 # routed layouts of runs route-10 and route-11 it found no gate with a
@@ -130,7 +134,8 @@ ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/stack_cuts
   flow/legalize.tcl flow/corner.tcl constraints/mpie_func.sdc constraints/mpie_shift.sdc
 ECO_HOLD_MARGIN := 8
 ECO_SETUP_MARGIN := 5
-ECO_KEY := $(call content_key,$(ECO_INPUTS),$(ROUTE_KEY) $(STACK_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
+ECO_DESIGN_MARGIN := 10
+ECO_KEY := $(call content_key,$(ECO_INPUTS),$(ROUTE_KEY) $(STACK_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DESIGN_MARGIN))
 ECO_STAMP := $(PNR_DIR)/.stamp-eco-$(ECO_KEY)
 
 eco: $(ECO_STAMP)
@@ -140,7 +145,8 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(PNR_DIR)/5_3_route.spef $(PNR_DIR)/5_4_eco*.spef
 	$(call timed,FROM=5_3_route RUN_DIR=$(PNR_DIR) $(OPENROAD) flow/extract.tcl,$(PNR_LOGS)/5_3_route_extract.log)
 	$(call eco,setup,ss,$(ECO_SETUP_MARGIN),5_3_route,5_4_eco_setup)
-	$(call eco,hold,ff,$(ECO_HOLD_MARGIN),5_4_eco_setup,5_4_eco_hold)
+	$(call eco,design,ss,$(ECO_DESIGN_MARGIN),5_4_eco_setup,5_4_eco_scan_en,$(SHIFT))
+	$(call eco,hold,ff,$(ECO_HOLD_MARGIN),5_4_eco_scan_en,5_4_eco_hold)
 	$(call eco,hold,ff,$(ECO_HOLD_MARGIN),5_4_eco_hold,5_4_eco_scan,$(SHIFT))
 	$(call eco,hold,ss,$(ECO_HOLD_MARGIN),5_4_eco_scan,5_4_eco_late)
 	$(call timed,FROM=5_4_eco_late TO=5_4_eco_routed RUN_DIR=$(PNR_DIR) $(OPENROAD_ECO) flow/eco_route.tcl,$(PNR_LOGS)/5_4_eco_route.log)
