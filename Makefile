@@ -132,7 +132,7 @@ test-function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/mpie-$(GRADE)/4_place.odb -j $(SIGNOFF_CORES)
 
-early-1125:
+early-1125: $(STACK_STAMP)
 	$(MAKE) --no-print-directory early GRADE=1125
 
 layout-checks: place
