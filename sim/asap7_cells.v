@@ -18,3 +18,23 @@ module ICGx2_ASAP7_75t_L (
   assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// The flow swaps the clock gates to SLVT (flow/cts.tcl); same function.
+module ICGx2_ASAP7_75t_SL (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  always @(*) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
