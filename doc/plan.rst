@@ -653,12 +653,15 @@ The session took buffers of such a gate's delay chain back off, nearest
 first, as many as their measured delay kept within the gate's lateness, and
 on route-9 (run eco-7) it took one buffer each from two gates, after which
 signoff-9 read 37.3 ps. With SLVT clock cells (see Speed grade 1.125 GHz)
-the tree stage keeps the port registers inside the window by itself: on the
-routed layouts of runs route-10 and route-11 the session found no gate with
-a register more than 39.1 ps (1.0625 GHz) or 36.4 ps (1.125 GHz) after the
-mean, and passed both databases on unchanged. The stage therefore has no
-skew session now, and its procedures, which repeated those of the balance
-step, are gone with it.
+the tree stage needs fewer balance buffers, and on the routed layouts of
+runs route-10 and route-11 the session found no gate with a balance chain
+and a register more than 39.1 ps (1.0625 GHz) or 36.4 ps (1.125 GHz) after
+the mean. It passed both databases on unchanged, and the stage has no skew
+session now, so its procedures, which repeated those of the balance step,
+are gone. The session could not have mended what signoff-11 then found: the
+1.125 GHz grade's register-file and sequencer branches came 55 ps after the
+mean, below the tree builder's delay buffers, which it never trimmed. That
+miss is open (see Speed grade 1.125 GHz).
 
 ``flow/eco.tcl`` also has a clock session (``STEP=clock``,
 ``flow/clock_eco.tcl``) that gives the tree stage's leaf-net mend (see Clock

@@ -114,11 +114,10 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 # so a design session in the shift mode repairs its slew and load, 10% under
 # the limits as at the global route: after route-11's route of every net two
 # of its pins read 327 and 324 ps at ss against 320 ps (signoff-11).
-# A skew session took delay buffers off late gated branches here until the
-# tree stage kept port registers within the window by itself: on both grades'
-# routed layouts of runs route-10 and route-11 it found no gate with a
-# register over its target (5% of the clk period less 8 ps after the mean),
-# so the stage has none.
+# A skew session took the balance step's delay buffers off late gated
+# branches here. On both grades' routed layouts of runs route-10 and route-11
+# it found no gate with such a chain and a register over its target (5% of
+# the clk period less 8 ps after the mean), so the stage has none.
 #
 # Margins: the sessions' own extraction read route-4's worst hold pin at
 # -11.4 ps where signoff-4 read -11.3 ps, and setup at +0.9 ps where

@@ -46,6 +46,15 @@ eco-7         74cd5b0         views           +11.9     0.0        +5.1    n/a  
 signoff-9     74cd5b0         sign-off        +14.3     0.0        +4.6    n/a          0           8,416      ``signoff-9.rst``
 release-1     74cd5b0         sign-off        +14.3     0.0        +4.6    0            0           8,416      ``release-1.rst``
 grt-1         74cd5b0         global route    +10.2     0.0        +4.7    0            n/a         8,503      ``grt-1.rst``
+speed-1       74cd5b0         timing at       -40.4     -2,363.8   n/a     n/a          n/a         n/a        ``speed-1.rst``
+                              888.9 ps
+cts-5         74cd5b0         tree, trials    +0.1      0.0        n/a     n/a          n/a         n/a        ``cts-5.rst``
+grades-1      74cd5b0         early checks    n/a       n/a        n/a     n/a          n/a         n/a        ``grades-1.rst``
+ir-1          74cd5b0         power, ir       n/a       n/a        n/a     n/a          n/a         n/a        ``ir-1.rst``
+route-10      74cd5b0         views           +5.6      0.0        +6.9    0            0           n/a        ``route-10.rst``
+route-11      74cd5b0         views           +4.3      0.0        +3.7    0            0           n/a        ``route-10.rst``
+signoff-10    74cd5b0         sign-off        +8.6      0.0        +6.3    n/a          0           8,362.5    ``signoff-10.rst``
+signoff-11    74cd5b0         sign-off        +9.0      0.0        +3.8    n/a          0           8,411.1    ``signoff-10.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -137,6 +146,19 @@ grt-1 is the global-route stage with the clock nets routed globally at
 default spacing, from release-1's tree database; its slack and hold are its
 last reports (setup at ss, hold at ff), its overflow the global routes', and
 its area that after the stage's repairs.
+
+The runs from speed-1 on are for the 1.125 GHz grade, and their slack is at
+888.9 ps unless a record says otherwise. speed-1 is release-1's routed
+layout timed at 888.9 ps. cts-5 tried trees on the first 1.125 GHz
+placement; its slack is the chosen tree's first setup repair at the tree
+stage (placement wires, margin 0). grades-1 is the early sign-off checks
+that show the grade's period held, and ir-1 the drop with landing points on
+release-1's layout. route-10 (1.0625 GHz, slack at 941.2 ps) and route-11
+(1.125 GHz) are both grades through the flow from synthesis to views, side
+by side; their slack and hold are the flow's own report on the final layout
+and their DRC figure the router's markers. signoff-10 and signoff-11 are
+their whole sign-off runs, with sign-off's figures: signoff-10 passed,
+signoff-11 failed port skew and two scan-enable slews.
 
 The layout picture ``mpie_final.png`` is eco-7's final database
 (signoff-9), ``route-7_congestion.png`` the congestion map of route-7's last

@@ -128,7 +128,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Registers that a data port reaches or that reach a data port, by clock,
 # for the port-skew window of 5% of the clk period around each clock's
 # mean register arrival.
-set data_ports [get_ports {cap_* res_* s_axi_* axi_clk_en}]
+set data_ports [get_ports {cap_* res_* s_axi_* axi_clk_en scan_in* scan_out*}]
 set port_pins {}
 set inputs [get_ports $data_ports -filter "direction == input"]
 set outputs [get_ports $data_ports -filter "direction == output"]

@@ -1,0 +1,72 @@
+signoff-10 and signoff-11: sign-off of both grades' first builds
+================================================================
+
+signoff-10 is ``make signoff GRADE=1062 SIGNOFF_CORES=7
+SIGNOFF_ARGS=--record`` on route-10's layout, and signoff-11 the same with
+``GRADE=1125`` on route-11's, run side by side after ``make refresh-views``
+of both grades (flow of commit 5d1dc1d, configuration of commit d87a5d0,
+with ``signoff/pending`` empty). Both wrote their figures to
+``runs/signoff.csv``, so their record checks were not applicable.
+
+Verdicts
+--------
+
+::
+
+    figures: bench_record_cycles=90271 synth_cells=60282 die_area_um2=35714 core_area_um2=34091 cell_area_um2=8362.5 wire_length_um=5.5381e+05 power_mw=105.03 period_ns=0.9412 setup_slack_ns=0.008648 hold_slack_ns=0.006322 timed_endpoints=36837 exceptions=7 excepted_endpoints=16 max_delays_ns=0.9412
+    SIGNOFF PASS mpie-1062: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    figures: bench_record_cycles=90271 synth_cells=60282 die_area_um2=35714 core_area_um2=34091 cell_area_um2=8411.1 wire_length_um=5.568e+05 power_mw=107.97 period_ns=0.8889 setup_slack_ns=0.008991 hold_slack_ns=0.003821 timed_endpoints=36837 exceptions=7 excepted_endpoints=16 max_delays_ns=0.8889
+    FAIL  clocks       12 of 13 items passed, 1332 s
+            fail port_skew/func/SS/clk: 0.051113 ns (at most 0.044445), u_regs.win_addr[2]$_DFFE_PP_/CLK at 0.4212, mean 0.3701; 2 of 405 port registers over
+    FAIL  electrical   11 of 13 items passed, 510 s
+            fail slew/func/SS: 2 pins over; worst u_solver.lag_wdata[189]$_DFFE_PP_/SE 0.3269 ns (at most 0.32), u_solver.mag_1_q[5][25]$_DFF_P_/SE 0.3236 ns (at most 0.32)
+            fail slew/shift/SS: 2 pins over; (the same pins)
+    SIGNOFF FAIL mpie-1125 (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+==================================  ==============================  ==============================
+Figure                              signoff-10 (1.0625 GHz)         signoff-11 (1.125 GHz)
+==================================  ==============================  ==============================
+setup at SS                         +8.6 ps (``u_accum.word_q[1]``  +9.0 ps
+                                    to ``u_accum.read_q[6][29]``)   (``u_solver.correction_q[1][20]``
+                                                                    to ``u_solver.lag_wdata[222]``)
+hold at FF                          +6.3 ps (``lag_wdata[191]`` to  +3.8 ps (``u_accum.r_q[1][17]``
+                                    ``u_lag_2``)                    to ``u_accum.r_q[5][11]/SI``)
+port skew, clk                      31.0 ps of 47.1                 **51.1 ps of 44.4**
+port skew, aclk                     11.7 ps of 94.1                 6.1 ps of 88.9
+clock pin slew at TT                37.4 ps                         40.9 ps
+static drop, landing every 50 um    2.05% VSS, 1.38% VDD            1.70% VSS, 1.57% VDD
+power at TT (SRAMs)                 105.0 mW (82.0)                 108.0 mW (83.7)
+cell area                           8,362.5 um2                     8,411.1 um2
+SLVT share                          1,019 of 64,787 (1.6%)          1,361 of 65,224 (2.1%)
+drc                                 0 judged on 76 of 378 windows   0 judged on 76 of 378 windows
+==================================  ==============================  ==============================
+
+The 1.125 GHz grade meets setup and hold at every corner and mode. Its
+two misses have these causes:
+
+- Port skew. The late port registers are the register file's and the
+  sequencer's: ``u_regs.clock_gate_2`` at 425 ps and
+  ``u_sequencer.clock_gate_1`` at 429 ps against a mean of 370 ps
+  (``scripts/clock_report.tcl`` on the final layout reads 50.5 ps over the
+  same 405 port registers as sign-off). Each lies below 12 delay buffers
+  that the tree builder added to balance these small branches against the
+  deep ones. The balance step's trim of such chains judged them on placement
+  wires, where they were within the mean, and the ECO stage's skew session
+  trimmed only the balance step's own chains and found none to take. The
+  release-1.0 grade's wider window (47.1 ps) passes the same structure.
+- Scan-enable slew. In func mode the scan enable is held at 0, and repair
+  leaves its net alone; the ECO stage had no session in the shift mode. On
+  the routed extraction before the ECO the two pins already read 342 and
+  338 ps. The ECO stage now has a design session in the shift mode (commit
+  4e82862), which found 6 misses on route-11's database and buffered 4
+  nets; both grades' ECO stages are being run again with it.
+
+The project's checks in the same ``make signoff`` passed for both grades
+except scan shift and idle power, which stopped with ``no model for
+ICGx2_ASAP7_75t_SL``: the simulation models had no SLVT clock gate. With
+its model added (``sim/asap7_cells.v``, commit a17f4ea) both were run again
+by hand on the same layouts: scan shift passed on both grades, 16 chains of
+430 and 431 flops each, and idle power was still running at this record. The SLVT share, four-state reset, GDS
+layers and floorplan checks passed as listed above and in
+``build/mpie-GRADE/signoff/logs/``.

@@ -6,22 +6,26 @@ of one line-side lane of a 200G-per-lane PAM4 DSP. It captures records of
 against delayed symbols at every lag from 0 to 2047, averages over 2^k
 records, and a greedy solver reports up to eight reflections as a 12-bit delay
 and a 16-bit strength. The block is closed flat as level `mpie` on ASAP7
-trimmed to seven metals (M1 to M7) at 1.0625 GHz, with 12 correlator columns,
-about 60,000 standard cells after synthesis and ten SRAM macros.
+trimmed to seven metals (M1 to M7), with 12 correlator columns, about 60,000
+standard cells after synthesis and ten SRAM macros. It comes in two speed
+grades from one RTL and one outline: `mpie-1062` at 1.0625 GHz and
+`mpie-1125` at 1.125 GHz (`make GRADE=1125`, `signoff run
+signoff/mpie.toml -D grade=1125`).
 
 ![routed mpie](runs/mpie_final.png)
 
-Release 1.0 is commit a559f2b (tag `v1.0`). `make signoff` from a clean
-checkout of it with an empty build folder gives **SIGNOFF PASS** on `mpie`,
-with `signoff run signoff/mpie.toml --release` inside it (30 passed) and
-every project check passing, in run release-1 (`runs/release-1.rst`). Its
-figures equal those of signoff-9, the earlier `make signoff` of the same
-flow in a build folder whose stages through the detailed route were made by
-run route-9, figure for figure. Every figure below comes from release-1
-unless its row names another run. Hold at the SRAM pins, the drop and the
-power rest on the fakeram's typical-only view and are estimates.
+Release 1.0 is commit a559f2b (tag `v1.0`), the 1.0625 GHz grade alone.
+`make signoff` from a clean checkout of it with an empty build folder gives
+**SIGNOFF PASS** on `mpie`, with `signoff run signoff/mpie.toml --release`
+inside it (30 passed) and every project check passing, in run release-1
+(`runs/release-1.rst`). The table below is release-1's unless its row names
+another run. Hold at the SRAM pins, the drop and the power rest on the
+fakeram's typical-only view and are estimates.
 
-## Targets and results
+Release 1.1, which adds the 1.125 GHz grade, is in progress and not signed
+off; its state is under Speed grade 1.125 GHz below.
+
+## Targets and results of release 1.0 (1.0625 GHz)
 
 | Target | Limit (source) | Measured | Run |
 |---|---|---|---|
@@ -46,6 +50,36 @@ power rest on the fakeram's typical-only view and are estimates.
 | Coverage | 90% of lines and branches (sign-off) | 99.75% of lines, 98.7% of branches | `release-1` |
 | Mutants | 85% of 30, 70% of 20 in control (sign-off) | 29 of 30, 19 of 20; the 2 survivors are reasoned in run function-3 | `release-1` |
 
+## Speed grade 1.125 GHz (release 1.1, in progress)
+
+Both grades are built by one flow from the RTL of commit 74cd5b0, each in
+its own build folder, side by side. The 1.0625 GHz grade's first build
+passes sign-off; the 1.125 GHz grade's meets setup and hold and misses port
+skew and two scan-enable slews. Figures are sign-off's on runs route-10 and
+route-11 (flow of commit 5d1dc1d), in runs signoff-10 and signoff-11,
+unless a row names another run.
+
+![routed mpie-1125](runs/mpie_1125_final.png)
+
+| Target | Limit | `mpie-1062` | `mpie-1125` | Run |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | **SIGNOFF FAIL**: clocks, electrical (27 passed) | `signoff-10`, `signoff-11` |
+| Clock | 941.2 / 888.9 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +8.6 ps setup slack at SS | +9.0 ps (release 1.0's layout: -40.4 ps, `speed-1`) | |
+| Hold at SS and FF | 8 ps uncertainty | +6.3 ps at FF | +3.8 ps at FF | |
+| Port registers | 5% of the period of the mean arrival (47.1 / 44.4 ps) | 31.0 ps | **51.1 ps**: `u_regs.win_addr[2]`, 2 of 405 over | |
+| Clock pin slew | at most 60 ps at TT | 37.4 ps | 40.9 ps | |
+| Slew and load | Liberty's and the SDC's limits | met | **2 scan-enable pins at 327 and 324 ps of 320** | |
+| Registers' mean clock arrival at ss | | 373.9 ps (release 1.0: 437.7 ps) | 372.4 ps | `route-10`, `route-11` (routed, before the ECO) |
+| Static drop, chip landing every 50 um on each M7 strap | at most 2.5% per rail | 2.05% VSS, 1.38% VDD | 1.70% VSS, 1.57% VDD | |
+| Power on the workload at TT | | 105.0 mW (82.0 mW SRAMs) | 108.0 mW (83.7 mW SRAMs) | |
+| SLVT share | at most 35% of instances | 1.6% (1,019 of 64,787) | 2.1% (1,361 of 65,224) | |
+| Idle standard-cell power | at most 15% of full load | being run again (see Status) | being run again | |
+| Record time | at most 93,000 cycles | 90,271 | 90,271 (same RTL) | |
+| Outline and start | release 1.0's core, 52% within one point | 205.308 x 166.050 um, 51.9% | the same | |
+| Abstract | one for both grades | `views/mpie.lef`, equal to the 1.125 GHz build's | | |
+| DRC | nothing judged | 0 on 76 of 378 windows | 0 on 76 of 378 windows | |
+| Global route's hold session at FF | | 227 s (release-1: 1,330 s) | 239 s | `route-10`, `route-11`, `grt-1` |
+
 ## Status
 
 The RTL is frozen at commit 74cd5b0. It was frozen at 56449da, which set
@@ -53,52 +87,72 @@ The RTL is frozen at commit 74cd5b0. It was frozen at 56449da, which set
 (design review rows W1 and W2), found by reading the RTL, got failing runs
 (`window_race` and `reset_window`) and then the fix of commit 74cd5b0. After
 the freeze an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message.
+test, named in its commit message. The speed grade has changed no RTL, and
+the testbench and its cases are as they were for release 1.0.
 
-Closed:
+Closed in release 1.0 (1.0625 GHz): specification, interface
+specification, review table and integration notes; the reference model and
+its cases; the RTL at 12 columns with its testbench, coverage and mutants;
+the flow by `make` from synthesis to the hand-off views; SIGNOFF PASS in
+signoff-9 and, from a clean checkout of commit a559f2b, in release-1, with
+every project check passing.
 
-- Specification (`doc/plan.rst`), interface specification
-  (`doc/interface.rst`), review table (`doc/design_review.rst`) and
-  integration notes (`doc/integration.rst`).
-- Reference model and its test cases (`model/`, `tests/cases/`).
-- The full RTL at 12 columns, tested at 12, 16 and 20 columns; testbench,
-  coverage and mutants, with the idle scenario (`+test=idle`) inside the
-  top-level testbench, and the W1 and W2 runs.
-- Synthesis that keeps every register element's name, so the rtl check
-  pairs every register.
-- The flow by `make`: floorplan at 52% from the 12-column netlist, the grid
-  on M1, M6 and M7 only, placement, branch-aware scan stitching, a tree with
-  mended leaf nets, balanced gated branches, repeated SRAM clock trunks and
-  early SRAM clocks, repair in both modes, routing with no marker and no
-  global-route overflow (congestion map in `runs/route-9_congestion.png`),
-  the ECO stage (skew, setup and hold sessions, a route of every net, the
-  rail stacks' end cuts), finish and the hand-off views.
-- Sign-off: SIGNOFF PASS in signoff-9 with an empty `signoff/pending`, and
-  every project check passing on the same layout (`runs/signoff-9.rst`).
-  Port skew, setup, hold and slew, the misses of signoff-7, are met: the ECO
-  stage's sessions and its route of every net closed setup, hold and slew
-  (signoff-9a on route-9), and its skew session took port skew from 51.2 ps
-  to 37.3 ps (eco-7).
-- Release 1.0: `make signoff SIGNOFF_ARGS=--release` from a clean clone of
-  commit a559f2b with an empty build folder passed in 3 hours 37 minutes
-  (release-1), repeating route-9's and eco-7's stage figures and
-  signoff-9's sign-off figures; the committed abstract, timing models and
-  layout picture equal its rebuild.
-- Hold buffers: 3,585 (route-3 had 11,644), 41 of them at SRAM inputs.
+Done for release 1.1 (1.125 GHz):
+
+- One SDC, build folder, design file and set of timing models per grade
+  (`GRADE=1125`, `signoff/mpie.toml -D grade=1125`). A 1125 run given the
+  1.0625 GHz constraints fails sign-off's `target/clk` (run grades-1).
+  Sign-off binds a clock's period to the locked entry of its name, so the
+  grade's period is held by `target_ns` in `design-1125.json`, not by the
+  grade's `[[timing.clock]]` entries.
+- Release 1.0's outline fixed in the floorplan for every grade, with the
+  floorplan check holding it (design review row G4). Both grades start at
+  51.9%, and their abstracts are equal.
+- SLVT clock buffers and gates: insertion at ss down from 438 to 373 ps,
+  half the balance buffers, port skew at the tree stage from 33 to 19 ps
+  (runs cts-5, route-10, route-11). The resizer's Vt swaps close the rest of
+  the period (160 swaps at the tree stage, 2.1% SLVT in the end, against
+  35% allowed and an idle budget that would allow more).
+- The global route's hold session at FF: from 1,330 s to about 230 s, by
+  routing the clock nets at default spacing in the global-route sessions,
+  which avoids the global router's leftover usage on double-spaced clock
+  nets (run grt-1).
+- The chip's landing: every 50 um along each M7 strap, fed so in sign-off
+  of both grades (`signoff/mpie_sources.toml`, `scripts/power_sources.py`,
+  run ir-1, integration notes, Supply landing). Fed only at the strap ends
+  or from the ring the drop would be about 9%.
+- The ECO stage without its skew session, which had nothing to do on either
+  grade, and with a shift-mode design session for the scan enable's net.
+- `scripts/clock_report.tcl` by branch and levels, with the port registers'
+  skew as sign-off reads it; `scripts/path_causes.tcl` and `.py`;
+  `scripts/drc_windows.py` and `scripts/drc_seeds.sh` for DRC coverage.
 
 Open:
 
+- `mpie-1125` port skew: 51.1 ps against 44.4 ps on the register file's and
+  the sequencer's branches, below the tree builder's delay buffers
+  (`signoff/pending`, run signoff-11). No attempt at a fix has been run yet.
+- `mpie-1125` scan-enable slew (2 pins, 327 and 324 ps against 320 ps): the
+  ECO stage's new shift-mode session is being run on both grades
+  (`signoff/pending` until that run's sign-off).
+- The own scan-shift and idle-power checks of route-10 and route-11 stopped
+  for want of a model of the SLVT clock gate. With the model added, scan
+  shift passed on both grades (16 chains each), and idle power is being run
+  again. The other own checks passed on both grades.
+- Release 1.1 itself: `make signoff` of both grades from a clean checkout
+  with an empty build folder, `--release` for each grade whose pending list
+  is empty, and the tag. Not started.
+- DRC coverage: each grade's final layout has been judged on 76 of 378
+  windows; further draws (`scripts/drc_seeds.sh`) have not been run.
 - Two mutant survivors whose change shows neither at the ports nor at the
   SRAM pins (`runs/function-3.rst`).
 - Sign-off's rtl check proves 7,023 of the 7,030 register next states of
   the synthesis netlist equal to the RTL; the other 7, bit 27 (the delay's
   top bit) of the result queue's slots `u_solver.u_fifo.slot_q[0..6]`, rest
   on 64 random runs of 20,000 cycles with no difference
-  (`runs/release-1.rst`, Not run). The final netlist's equivalence check
-  proves every register against synthesis.
-- The static drop is judged with every M7 strap fed along its length; the
-  chip's landing pattern on the straps has not been modelled (integration
-  notes, Not checked).
+  (`runs/release-1.rst`, Not run). The RTL has not changed, so this stays.
+- The integration notes' Power section and the timing-model notes still
+  give release 1.0's figures.
 
 The design is flat, and its SDC sets no clock-path transition limit.
 
@@ -116,15 +170,16 @@ files.
 | Command | What it does |
 |---|---|
 | `make stack` | derives the seven-metal technology under `build/stack/` |
-| `make synth` | ORFS synthesis at the slow corner, `build/mpie/1_synth.v` |
-| `make floorplan pdn place` | the project's own stages, `build/mpie/2_floorplan.odb` to `4_place.odb` |
+| `make synth` | ORFS synthesis at the slow corner, `build/mpie-GRADE/1_synth.v` (`GRADE=1062` by default, or `1125`; every target takes it) |
+| `make floorplan pdn place` | the project's own stages, `build/mpie-GRADE/2_floorplan.odb` to `4_place.odb` |
 | `make cts grt route eco finish views` | clock tree with scan stitching, routing, the ECO stage, final database, GDS and the hand-off views |
-| `make refresh-views` | copies the abstract and the three timing models into `views/`, where sign-off compares them with each rebuild |
-| `make signoff` | the whole flow, then `signoff run signoff/mpie.toml` and the project's own checks on the final layout; fails if any of them fails (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make refresh-views` | copies the abstract into `views/`, the grade's three timing models into `views/GRADE/` and the landing points into `signoff/mpie_sources.toml`, where sign-off compares them with each rebuild |
+| `make signoff` | the whole flow, then `signoff run signoff/mpie.toml -D grade=GRADE` and the project's own checks on the final layout; fails if any of them fails (`SIGNOFF_ARGS=--record` renews the grade's rows of `runs/signoff.csv`) |
 | `make congestion` | the congestion map and usage by layer of the last global route (`scripts/congestion_map.py`) |
 | `make check_floorplan` | holds the placed design to the floorplan, grid and scan targets |
 | `make test-columns` | the testbench at 12, 16 and 20 columns |
 | `make test-fourstate` | four-state reset simulation in Icarus |
+| `make test-grades` | holds `design-1062.json` and `design-1125.json` to `design.json` with each grade's period (`scripts/grade_design.py`) |
 | `make ci` | the CI checks below |
 
 The project's own checks, which `make signoff` runs on the final layout:
@@ -138,20 +193,25 @@ The project's own checks, which `make signoff` runs on the final layout:
 | `scripts/check_gds_layers.py GDS` | the GDS holds V7, M8, V8, M9, V9 or pad shapes |
 | `scripts/check_floorplan.tcl` (`PLACED_DB=...`) | utilization, aspect ratio, keep-outs, pin sides, macro orientation, grid layers, chains or routing layers miss the plan |
 
-Two report scripts give figures for the run records: `scripts/clock_report.tcl`
-(skew and insertion delay by clock from a routed database and its SPEF) and
-`scripts/hold_buffers.tcl` (buffers by kind, and hold buffers by the endpoint
-that they serve).
+Report scripts give figures for the run records: `scripts/clock_report.tcl`
+(insertion delay, levels and port skew by clock and branch, from a routed
+database and its SPEF or a placed one), `scripts/path_causes.tcl` and
+`scripts/path_causes.py` (failing setup paths by unit and cause),
+`scripts/hold_buffers.tcl` (buffers by kind, and hold buffers by the
+endpoint that they serve), `scripts/power_sources.py` (landing points on
+the M7 straps), and `scripts/drc_seeds.sh` with `scripts/drc_windows.py`
+(further DRC draws and the share of the die judged).
 
 The test command, run by `.ci/run`, is:
 
     make ci
 
-It runs the model's self-check, the four-state reset simulation,
-`signoff run signoff/mpie.toml --only lock,design,bench,coverage,mutants`,
-and side by side with those the flow through placement, the floorplan check,
-`signoff run --early` on the placed database and the `placement`, `macros`
-and `grid` checks on it. Runs of `.ci/run` from a clean clone with an empty
+It runs the model's self-check, the grades' design files, the four-state
+reset simulation, `signoff run signoff/mpie.toml --only
+lock,design,bench,coverage,mutants`, and side by side with those the flow
+through placement of both grades, the floorplan check, `signoff run
+--early` on each grade's placed database and the `placement`, `macros` and
+`grid` checks on the 1.0625 GHz one. Runs of `.ci/run` from a clean clone with an empty
 HOME passed in 17.6 to 22.0 minutes at earlier commits on the previous
 machine (last at commit 3c9b464: 1,309 s, `SIGNOFF_CORES=8`, otherwise
 idle), and on the current machine in 568 s (`SIGNOFF_CORES=8`, niced) at
