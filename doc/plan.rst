@@ -659,9 +659,10 @@ and a register more than 39.1 ps (1.0625 GHz) or 36.4 ps (1.125 GHz) after
 the mean. It passed both databases on unchanged, and the stage has no skew
 session now, so its procedures, which repeated those of the balance step,
 are gone. The session could not have mended what signoff-11 then found: the
-1.125 GHz grade's register-file and sequencer branches came 55 ps after the
-mean, below the tree builder's delay buffers, which it never trimmed. That
-miss is open (see Speed grade 1.125 GHz).
+1.125 GHz grade's sequencer and register-file gates came 56 to 58 ps after
+the mean, with two buffer levels below each and no chain of their own, under
+a chain of the tree builder that also feeds 755 registers within the window.
+That miss is open.
 
 ``flow/eco.tcl`` also has a clock session (``STEP=clock``,
 ``flow/clock_eco.tcl``) that gives the tree stage's leaf-net mend (see Clock

@@ -45,16 +45,18 @@ drc                                 0 judged on 76 of 378 windows   0 judged on 
 The 1.125 GHz grade meets setup and hold at every corner and mode. Its
 two misses have these causes:
 
-- Port skew. The late port registers are the register file's and the
-  sequencer's: ``u_regs.clock_gate_2`` at 425 ps and
-  ``u_sequencer.clock_gate_1`` at 429 ps against a mean of 370 ps
+- Port skew. The late port registers are the sequencer's and the register
+  file's: ``u_sequencer.clock_gate_1`` (31 registers, 58 ps after the
+  registers' mean of 370 ps) and ``u_regs.clock_gate_2`` (56 ps)
   (``scripts/clock_report.tcl`` on the final layout reads 50.5 ps over the
-  same 405 port registers as sign-off). Each lies below 12 delay buffers
-  that the tree builder added to balance these small branches against the
-  deep ones. The balance step's trim of such chains judged them on placement
-  wires, where they were within the mean, and the ECO stage's skew session
-  trimmed only the balance step's own chains and found none to take. The
-  release-1.0 grade's wider window (47.1 ps) passes the same structure.
+  same 405 port registers as sign-off). A probe of the final layout's
+  branches found that these gates' subtrees have two buffer levels and no
+  delay chain of their own. The tree builder's chain above them
+  (``delaybuf_70`` to ``75``, below ``clkbuf_1_1__f_clk``) also feeds 755
+  registers that lie within the window (that branch's mean is 26.6 ps after
+  the registers' mean), so neither the balance step's trim nor the old skew
+  session, which trimmed only the balance step's own chains, could take it.
+  The release-1.0 grade's window of 47.1 ps passes the same structure.
 - Scan-enable slew. In func mode the scan enable is held at 0, and repair
   leaves its net alone; the ECO stage had no session in the shift mode. On
   the routed extraction before the ECO the two pins already read 342 and

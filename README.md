@@ -129,9 +129,11 @@ Done for release 1.1 (1.125 GHz):
 
 Open:
 
-- `mpie-1125` port skew: 51.1 ps against 44.4 ps on the register file's and
-  the sequencer's branches, below the tree builder's delay buffers
-  (`signoff/pending`, run signoff-11). No attempt at a fix has been run yet.
+- `mpie-1125` port skew: 51.1 ps against 44.4 ps on the sequencer's and the
+  register file's gated branches, 56 to 58 ps after the registers' mean,
+  whose subtrees have two buffer levels below a delay chain that they share
+  with 755 registers inside the window (`signoff/pending`, run
+  signoff-11). No attempt at a fix has been run yet.
 - `mpie-1125` scan-enable slew (2 pins, 327 and 324 ps against 320 ps): the
   ECO stage's new shift-mode session is being run on both grades
   (`signoff/pending` until that run's sign-off).
