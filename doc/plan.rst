@@ -1004,8 +1004,11 @@ registers' mean arrival at the tree stage fell from 495 to 411 ps
 (placement estimate), the balance step needed 51 delay buffers instead of
 101, and port skew fell from 33.2 to 18.6 ps against the 44.4 ps window.
 On the first setup repair of the tree stage the worst path started 27 ps
-better and the resizer needed 160 Vt swaps instead of 198. The thousand
-SLVT clock cells add some 20 uW of leakage at TT.
+better and the resizer needed 160 Vt swaps instead of 198. The SLVT clock
+cells cost power: the clock tree's at TT rose from 3.58 to 4.38 mW at 1.0625
+GHz (signoff-10 against release-1), mostly internal power, with 0.04 mW more
+leakage, and the idle ratio from 10.8% to 11.8% (11.1% at 1.125 GHz),
+within the 15% limit.
 
 RTL. The paths that remain after these two are read from the path report of
 the global route and of the routed layout. A change would name its path and

@@ -51,8 +51,8 @@ repair_clock_inverters
 # The tree's buffers and the clock gates are SLVT. On the 1.125 GHz grade's
 # placement this took the registers' mean arrival from 495 to 411 ps at ss
 # (placement estimate), and with it the 5% derate on the clock paths that
-# launch and capture do not share. About a thousand cells leak some 20 uW
-# more at the typical corner, against over 1 mW of room in the idle budget.
+# launch and capture do not share. The tree's power at TT rose from 3.6 to
+# 4.4 mW with them, and the idle ratio from 10.8% to 11.8% (signoff-10).
 set slvt_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_L"} {

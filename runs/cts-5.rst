@@ -49,9 +49,11 @@ With D in the flow (commit a3c76ab), the 1.125 GHz tree stage's first setup
 repair started from -105.4 ps and 358 failing endpoints at ss (baseline
 -132.8 ps, 389 endpoints) and ended at +0.1 ps with 160 Vt swaps and 20
 upsizes (baseline: +0.0 ps, 198 and 40). The 1.0625 GHz build started
-from -62.7 ps and 91 endpoints and needed 33 Vt swaps. About a thousand
-SLVT clock cells leak some 20 uW more at TT than LVT ones would (16.5 nW
-against 1.5 nW a cell in release-1's power report), which the idle budget
-has room for (plan, Speed grade 1.125 GHz).
+from -62.7 ps and 91 endpoints and needed 33 Vt swaps. The SLVT clock
+cells' leakage is small (16.5 nW against 1.5 nW a cell in release-1's power
+report), but their internal power is not: sign-off of the first full builds
+read 4.38 mW of clock power at 1.0625 GHz against release-1's 3.58 mW, and
+an idle ratio of 11.8% against 10.8% (runs signoff-10 and route-10's own
+checks).
 
 Files: ``build/try-tree*/``, ``build/g1125-cts-base/`` (not committed).

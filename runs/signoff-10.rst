@@ -68,7 +68,11 @@ The project's checks in the same ``make signoff`` passed for both grades
 except scan shift and idle power, which stopped with ``no model for
 ICGx2_ASAP7_75t_SL``: the simulation models had no SLVT clock gate. With
 its model added (``sim/asap7_cells.v``, commit a17f4ea) both were run again
-by hand on the same layouts: scan shift passed on both grades, 16 chains of
-430 and 431 flops each, and idle power was still running at this record. The SLVT share, four-state reset, GDS
+by hand on the same layouts, and both passed on both grades: scan shift
+through 16 chains of 430 and 431 flops each, and idle power at 11.8% (2.72
+of 22.98 mW) at 1.0625 GHz and 11.1% (2.70 of 24.23 mW) at 1.125 GHz,
+against release-1's 10.8%. The rise comes from the SLVT clock cells, whose
+internal power took the clock tree's power at TT from 3.58 mW (release-1)
+to 4.38 mW (signoff-10). The SLVT share, four-state reset, GDS
 layers and floorplan checks passed as listed above and in
 ``build/mpie-GRADE/signoff/logs/``.

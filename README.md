@@ -73,7 +73,7 @@ unless a row names another run.
 | Static drop, chip landing every 50 um on each M7 strap | at most 2.5% per rail | 2.05% VSS, 1.38% VDD | 1.70% VSS, 1.57% VDD | |
 | Power on the workload at TT | | 105.0 mW (82.0 mW SRAMs) | 108.0 mW (83.7 mW SRAMs) | |
 | SLVT share | at most 35% of instances | 1.6% (1,019 of 64,787) | 2.1% (1,361 of 65,224) | |
-| Idle standard-cell power | at most 15% of full load | being run again (see Status) | being run again | |
+| Idle standard-cell power | at most 15% of full load | 11.8% (2.72 of 22.98 mW; release 1.0: 10.8%) | 11.1% (2.70 of 24.23 mW) | own check, run by hand |
 | Record time | at most 93,000 cycles | 90,271 | 90,271 (same RTL) | |
 | Outline and start | release 1.0's core, 52% within one point | 205.308 x 166.050 um, 51.9% | the same | |
 | Abstract | one for both grades | `views/mpie.lef`, equal to the 1.125 GHz build's | | |
@@ -110,7 +110,8 @@ Done for release 1.1 (1.125 GHz):
   51.9%, and their abstracts are equal.
 - SLVT clock buffers and gates: insertion at ss down from 438 to 373 ps,
   half the balance buffers, port skew at the tree stage from 33 to 19 ps
-  (runs cts-5, route-10, route-11). The resizer's Vt swaps close the rest of
+  (runs cts-5, route-10, route-11), for 0.8 mW more clock power at TT and an
+  idle ratio of 11.8% instead of 10.8%. The resizer's Vt swaps close the rest of
   the period (160 swaps at the tree stage, 2.1% SLVT in the end, against
   35% allowed and an idle budget that would allow more).
 - The global route's hold session at FF: from 1,330 s to about 230 s, by
@@ -138,9 +139,9 @@ Open:
   ECO stage's new shift-mode session is being run on both grades
   (`signoff/pending` until that run's sign-off).
 - The own scan-shift and idle-power checks of route-10 and route-11 stopped
-  for want of a model of the SLVT clock gate. With the model added, scan
-  shift passed on both grades (16 chains each), and idle power is being run
-  again. The other own checks passed on both grades.
+  in `make signoff` for want of a model of the SLVT clock gate. With the
+  model added both passed when run by hand on the same layouts, and the
+  other own checks passed in `make signoff`.
 - Release 1.1 itself: `make signoff` of both grades from a clean checkout
   with an empty build folder, `--release` for each grade whose pending list
   is empty, and the tag. Not started.
