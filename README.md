@@ -214,12 +214,15 @@ reset simulation, `signoff run signoff/mpie.toml --only
 lock,design,bench,coverage,mutants`, and side by side with those the flow
 through placement of both grades, the floorplan check, `signoff run
 --early` on each grade's placed database and the `placement`, `macros` and
-`grid` checks on the 1.0625 GHz one. Runs of `.ci/run` from a clean clone with an empty
-HOME passed in 17.6 to 22.0 minutes at earlier commits on the previous
-machine (last at commit 3c9b464: 1,309 s, `SIGNOFF_CORES=8`, otherwise
-idle), and on the current machine in 568 s (`SIGNOFF_CORES=8`, niced) at
-commit a559f2b beside the first ten minutes of release-1's flow, and in
-1,065 s (`SIGNOFF_CORES=8`) at commit 60ba43f on an otherwise idle machine.
+`grid` checks on the 1.0625 GHz one. Runs of `.ci/run` from a clean clone
+with an empty HOME passed in 17.6 to 22.0 minutes at earlier commits on the
+previous machine, and on the current machine in 568 s at commit a559f2b
+(niced, beside release-1's flow) and in 1,065 s at commit 60ba43f on an
+otherwise idle machine, each with `SIGNOFF_CORES=8`. With both grades, the
+run at commit 66fffe5 failed: the two grades' early checks derived the
+shared stack at once and collided in `scripts/derive_stack.tcl`. Commit
+94f36e0 has the 1.125 GHz early check wait for the stack; its CI run
+(niced, beside both grades' ECO stages) had not ended at this landing.
 
 ## Layout of the repository
 
