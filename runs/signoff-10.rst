@@ -76,3 +76,29 @@ internal power took the clock tree's power at TT from 3.58 mW (release-1)
 to 4.38 mW (signoff-10). The SLVT share, four-state reset, GDS
 layers and floorplan checks passed as listed above and in
 ``build/mpie-GRADE/signoff/logs/``.
+
+A second probe read every clk gate whose latest register lies more than 30
+ps after the registers' mean on route-11's final layout, with the driver of
+its clock pin and that driver's input arrival (midway between early and
+late, at ss; mean 372.4 ps, window 44.4 ps):
+
+===========================  =========  ======  ==================  ==================
+Gate                         Registers  Latest  Clock pin's driver  Its input, earlier
+===========================  =========  ======  ==================  ==================
+``u_sequencer.clock_gate_1``  31         +58.7   ``delaybuf_13_clk``  25.3 ps
+``u_regs.clock_gate_2``       11         +55.7   ``delaybuf_13_clk``  24.3 ps
+``u_regs.clock_gate_5``       32         +43.9   ``delaybuf_13_clk``  25.3 ps
+``u_regs.clock_gate_0``       8          +41.0   ``delaybuf_16_clk``  25.3 ps
+``u_regs.clock_gate_3``       8          +38.7   ``delaybuf_16_clk``  25.1 ps
+===========================  =========  ======  ==================  ==================
+
+Seven more gates (the accumulator's two, the register file's other three,
+the sequencer's other two) lie 30 to 35 ps after the mean. The three gates
+on ``delaybuf_13_clk`` would come about 25 ps earlier if their clock pins
+hung on that buffer's input net, which puts the latest at +34 ps, within
+the window with 10 ps to spare. That is the first fix to try, in the ECO
+stage on the routed extraction, since the tree stage's placement estimate
+put these branches inside the window: it reads the big branches' long
+wires slower than the routes make them, so the mean falls by 39 ps from the
+tree stage to the routed layout and the small branches, made mostly of
+cells, by less.

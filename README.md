@@ -134,7 +134,10 @@ Open:
   register file's gated branches, 56 to 58 ps after the registers' mean,
   whose subtrees have two buffer levels below a delay chain that they share
   with 755 registers inside the window (`signoff/pending`, run
-  signoff-11). No attempt at a fix has been run yet.
+  signoff-11). No attempt at a fix has been run yet. A probe of the final
+  layout puts the three latest gates on one buffer whose input arrives 25 ps
+  earlier, so hanging them there in the ECO stage would bring the latest
+  register to about 34 ps (`runs/signoff-10.rst`).
 - `mpie-1125` scan-enable slew (2 pins, 327 and 324 ps against 320 ps): the
   ECO stage's new shift-mode session is being run on both grades
   (`signoff/pending` until that run's sign-off).
