@@ -654,15 +654,27 @@ first, as many as their measured delay kept within the gate's lateness, and
 on route-9 (run eco-7) it took one buffer each from two gates, after which
 signoff-9 read 37.3 ps. With SLVT clock cells (see Speed grade 1.125 GHz)
 the tree stage needs fewer balance buffers, and on the routed layouts of
-runs route-10 and route-11 the session found no gate with a balance chain
-and a register more than 39.1 ps (1.0625 GHz) or 36.4 ps (1.125 GHz) after
-the mean. It passed both databases on unchanged, and the stage has no skew
-session now, so its procedures, which repeated those of the balance step,
-are gone. The session could not have mended what signoff-11 then found: the
-1.125 GHz grade's sequencer and register-file gates came 56 to 58 ps after
-the mean, with two buffer levels below each and no chain of their own, under
-a chain of the tree builder that also feeds 755 registers within the window.
-That miss is open.
+runs route-10 and route-11 that session found no balance chain to trim. But
+the 1.125 GHz grade's sequencer and register-file gates still came 56 to 59
+ps after the registers' mean (signoff-11: 51.1 ps of port skew against 44.4
+ps), with two buffer levels below each and no chain of their own, under a
+chain of the tree builder that also feeds 755 registers within the window.
+The tree stage did not see it, because its placement estimate reads the
+big branches' long wires slower than the routes make them: the registers'
+mean falls 39 ps from the tree stage to the routed layout, and the small
+branches, mostly cells, fall less.
+
+The skew session now moves such gates up instead (``flow/clock_skew.tcl``).
+It reads the routed extraction at ss, takes each arrival midway between
+early and late as sign-off does, and moves the clock pin of each clk gate
+whose latest register lies more than 36.4 ps (5% of the period less 8 ps)
+after the mean onto the input net of the buffer that drives it, where that
+brings the latest register inside the target and keeps the earliest within
+it. On route-11's routed layout it moved five gates, each by about 25 ps:
+``u_sequencer.clock_gate_1`` (from 59.0 ps late) and the register file's
+gates 0, 2, 3 and 5. It comes first, since the setup and hold sessions must
+see the paths at the moved gates as they end up. The procedures that it
+shares with the balance step are in ``flow/clock_branches.tcl``.
 
 ``flow/eco.tcl`` also has a clock session (``STEP=clock``,
 ``flow/clock_eco.tcl``) that gives the tree stage's leaf-net mend (see Clock

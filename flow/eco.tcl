@@ -1,6 +1,6 @@
 # Timing ECO of mpie on the routed database, one corner and one mode a session:
-# clock pin slew (STEP=clock), setup and slew (setup), slew and load alone
-# (design), or hold (hold)
+# late gated branches (STEP=skew), clock pin slew (clock), setup and slew
+# (setup), slew and load alone (design), or hold (hold)
 #
 # A session edits and places cells and gives the changed nets new guides by
 # incremental global routing, and routes nothing in detail: the stage's
@@ -50,6 +50,15 @@ if {$step eq "clock"} {
   set slow_nets [dict size [slow_clock_nets $clock_target]]
   utl::report [format "ECO %s: %d clock nets with register clock pins over %.1f ps" $name $slow_nets $clock_target]
   set clean [expr {$slow_nets == 0}]
+} elseif {$step eq "skew"} {
+  # The skew session aims MARGIN ps under the port-skew limit, 5% of clk's
+  # period after the mean clock arrival of clk's registers.
+  source $flow_dir/clock_skew.tcl
+  set skew_target [expr {0.05 * [get_property [get_clocks clk] period] - $margin}]
+  lassign [late_gates $skew_target] skew_mean skew_moves
+  utl::report [format "ECO %s: clk registers' mean %.1f ps, %d gates to move up with a register over %.1f ps after it" \
+    $name $skew_mean [llength $skew_moves] $skew_target]
+  set clean [expr {[llength $skew_moves] == 0}]
 } elseif {$step eq "design"} {
   # The design session repairs slew and load to MARGIN percent under their
   # limits. Run in the shift mode, it reaches the scan enable's net, which
@@ -104,6 +113,13 @@ if {$step eq "hold"} {
 } elseif {$step eq "clock"} {
   # groups of sinks up to 20 um across, the tree's cluster diameter
   mend_clock_nets [slow_clock_nets $clock_target] 20
+} elseif {$step eq "skew"} {
+  foreach move $skew_moves {
+    lassign $move gate input late gain
+    utl::report [format "ECO %s: %s, latest register %.1f ps late, clock pin onto %s (%.1f ps earlier)" \
+      $name [$gate getName] $late [[$input getNet] getName] $gain]
+    move_clock_pin $gate $input
+  }
 } elseif {$step eq "design"} {
   repair_design -slew_margin $margin -cap_margin $margin
 } else {

@@ -33,7 +33,7 @@ CTS_MARGINS := HOLD_MARGIN=9
 repair = $(call timed,STEP=$(1) CORNER=$(2) WIRES=$(3) FROM=$(4) TO=$(5) $(6) RUN_DIR=$(PNR_DIR) $(OPENROAD) \
   flow/repair.tcl,$(PNR_LOGS)/$(5)_$(1)_$(2).log)
 SHIFT := MODE=shift SDC=constraints/mpie_shift.sdc
-CTS_INPUTS := flow/cts.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/scan_stitch.tcl flow/legalize.tcl flow/repair.tcl flow/corner.tcl \
+CTS_INPUTS := flow/cts.tcl flow/clock_eco.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/scan_stitch.tcl flow/legalize.tcl flow/repair.tcl flow/corner.tcl \
   flow/setup.tcl constraints/mpie_func.sdc constraints/mpie_shift.sdc
 CTS_KEY := $(call content_key,$(CTS_INPUTS),$(PLACE_KEY) $(CTS_MARGINS))
 CTS_STAMP := $(PNR_DIR)/.stamp-cts-$(CTS_KEY)
@@ -114,10 +114,13 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 # so a design session in the shift mode repairs its slew and load, 10% under
 # the limits as at the global route: after route-11's route of every net two
 # of its pins read 327 and 324 ps at ss against 320 ps (signoff-11).
-# A skew session took the balance step's delay buffers off late gated
-# branches here. On both grades' routed layouts of runs route-10 and route-11
-# it found no gate with such a chain and a register over its target (5% of
-# the clk period less 8 ps after the mean), so the stage has none.
+# The skew session comes first, because the clock edits that it makes move
+# setup and hold of the paths at the gates that it moves
+# (flow/clock_skew.tcl). It aims 8 ps under the port-skew limit, for the
+# route of every net. Release 1.0's skew session trimmed the balance step's
+# delay chains; on route-10 and route-11 it found none to trim while the
+# sequencer's and register file's gates came up to 59 ps late (signoff-11),
+# so it now moves late gates up a level of the tree instead.
 #
 # Margins: the sessions' own extraction read route-4's worst hold pin at
 # -11.4 ps where signoff-4 read -11.3 ps, and setup at +0.9 ps where
@@ -129,12 +132,13 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 ROUTE_SPEF := $(PNR_DIR)/5_3_route.spef
 eco = $(call timed,STEP=$(1) CORNER=$(2) MARGIN=$(3) FROM=$(4) TO=$(5) $(6) SPEF=$(ROUTE_SPEF) RUN_DIR=$(PNR_DIR) \
   $(OPENROAD_ECO) flow/eco.tcl,$(PNR_LOGS)/$(5)_$(1)_$(2).log)
-ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/stack_cuts.tcl scripts/cell_cuts.py flow/extract.tcl \
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/clock_eco.tcl flow/clock_skew.tcl flow/clock_branches.tcl flow/stack_cuts.tcl scripts/cell_cuts.py flow/extract.tcl \
   flow/legalize.tcl flow/corner.tcl constraints/mpie_func.sdc constraints/mpie_shift.sdc
 ECO_HOLD_MARGIN := 8
 ECO_SETUP_MARGIN := 5
 ECO_DESIGN_MARGIN := 10
-ECO_KEY := $(call content_key,$(ECO_INPUTS),$(ROUTE_KEY) $(STACK_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DESIGN_MARGIN))
+ECO_SKEW_MARGIN := 8
+ECO_KEY := $(call content_key,$(ECO_INPUTS),$(ROUTE_KEY) $(STACK_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DESIGN_MARGIN) $(ECO_SKEW_MARGIN))
 ECO_STAMP := $(PNR_DIR)/.stamp-eco-$(ECO_KEY)
 
 eco: $(ECO_STAMP)
@@ -143,7 +147,8 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	$(call post_clear,4)
 	rm -f $(PNR_DIR)/5_3_route.spef $(PNR_DIR)/5_4_eco*.spef
 	$(call timed,FROM=5_3_route RUN_DIR=$(PNR_DIR) $(OPENROAD) flow/extract.tcl,$(PNR_LOGS)/5_3_route_extract.log)
-	$(call eco,setup,ss,$(ECO_SETUP_MARGIN),5_3_route,5_4_eco_setup)
+	$(call eco,skew,ss,$(ECO_SKEW_MARGIN),5_3_route,5_4_eco_skew)
+	$(call eco,setup,ss,$(ECO_SETUP_MARGIN),5_4_eco_skew,5_4_eco_setup)
 	$(call eco,design,ss,$(ECO_DESIGN_MARGIN),5_4_eco_setup,5_4_eco_scan_en,$(SHIFT))
 	$(call eco,hold,ff,$(ECO_HOLD_MARGIN),5_4_eco_scan_en,5_4_eco_hold)
 	$(call eco,hold,ff,$(ECO_HOLD_MARGIN),5_4_eco_hold,5_4_eco_scan,$(SHIFT))

@@ -122,8 +122,10 @@ Done for release 1.1 (1.125 GHz):
   of both grades (`signoff/mpie_sources.toml`, `scripts/power_sources.py`,
   run ir-1, integration notes, Supply landing). Fed only at the strap ends
   or from the ring the drop would be about 9%.
-- The ECO stage without its skew session, which had nothing to do on either
-  grade, and with a shift-mode design session for the scan enable's net.
+- The ECO stage's skew session moves late gated branches up one level of
+  the tree (it used to trim balance chains, and found none on either grade),
+  and a shift-mode design session repairs the scan enable's net. Both are
+  in the flow; the first run with them (eco-8, 1.125 GHz) is under way.
 - `scripts/clock_report.tcl` by branch and levels, with the port registers'
   skew as sign-off reads it; `scripts/path_causes.tcl` and `.py`;
   `scripts/drc_windows.py` and `scripts/drc_seeds.sh` for DRC coverage.
@@ -134,10 +136,9 @@ Open:
   register file's gated branches, 56 to 58 ps after the registers' mean,
   whose subtrees have two buffer levels below a delay chain that they share
   with 755 registers inside the window (`signoff/pending`, run
-  signoff-11). No attempt at a fix has been run yet. A probe of the final
-  layout puts the three latest gates on one buffer whose input arrives 25 ps
-  earlier, so hanging them there in the ECO stage would bring the latest
-  register to about 34 ps (`runs/signoff-10.rst`).
+  signoff-11). First attempt, under way (run eco-8): the ECO stage's skew
+  session moves the five latest gates up one level, 25 ps earlier each,
+  which should put the latest register at about 34 ps.
 - `mpie-1125` scan-enable slew (2 pins, 327 and 324 ps against 320 ps): the
   ECO stage's new shift-mode session is being run on both grades
   (`signoff/pending` until that run's sign-off).
