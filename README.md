@@ -225,8 +225,9 @@ previous machine, and on the current machine in 568 s at commit a559f2b
 otherwise idle machine, each with `SIGNOFF_CORES=8`. With both grades, the
 run at commit 66fffe5 failed: the two grades' early checks derived the
 shared stack at once and collided in `scripts/derive_stack.tcl`. Commit
-94f36e0 has the 1.125 GHz early check wait for the stack; its CI run
-(niced, beside both grades' ECO stages) had not ended at this landing.
+94f36e0 has the 1.125 GHz early check wait for the stack, and its run
+passed in 3,511 s, niced, on a machine that was running both grades' ECO
+stages and sign-off at the same time (load about 18 on 15 cores).
 
 ## Layout of the repository
 
