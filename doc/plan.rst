@@ -1044,3 +1044,16 @@ the strap ends only or on the ring alone gave about 9% (run ir-1). Sign-off
 of both grades feeds the straps every 50 um (``signoff/mpie_sources.toml``,
 written by ``scripts/power_sources.py``), and the integration notes ask the
 chip for that pitch.
+
+State of the grade. Both grades went through the flow side by side (runs
+route-10 and route-11). The 1.0625 GHz grade passed sign-off (signoff-10:
+setup +8.6 ps, hold +6.3 ps, port skew 31.0 ps of 47.1). The 1.125 GHz
+grade met setup (+9.0 ps) and hold (+3.8 ps) with the resizer's Vt swaps and
+the SLVT tree alone (2.1% SLVT), and missed port skew (51.1 ps of 44.4) and
+the slew of two scan-enable pins (signoff-11). The ECO stage's skew session
+now moves late gated branches up a level, and its design session repairs
+the scan enable's net in the shift mode. On route-11's routed database
+they gave setup +10.3 ps, hold +6.3 ps and port skew 34.9 ps, with every
+item of sign-off's timing group passing (run eco-8). No RTL change was
+needed for the period, so the RTL stays at commit 74cd5b0 and the rtl
+check's seven next states proved only by random cycles stay as they were.

@@ -55,6 +55,7 @@ route-10      74cd5b0         views           +5.6      0.0        +6.9    0    
 route-11      74cd5b0         views           +4.3      0.0        +3.7    0            0           n/a        ``route-10.rst``
 signoff-10    74cd5b0         sign-off        +8.6      0.0        +6.3    n/a          0           8,362.5    ``signoff-10.rst``
 signoff-11    74cd5b0         sign-off        +9.0      0.0        +3.8    n/a          0           8,411.1    ``signoff-10.rst``
+eco-8         74cd5b0         timing group    +10.3     0.0        +6.3    n/a          0           n/a        ``eco-8.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -158,7 +159,11 @@ release-1's layout. route-10 (1.0625 GHz, slack at 941.2 ps) and route-11
 by side; their slack and hold are the flow's own report on the final layout
 and their DRC figure the router's markers. signoff-10 and signoff-11 are
 their whole sign-off runs, with sign-off's figures: signoff-10 passed,
-signoff-11 failed port skew and two scan-enable slews.
+signoff-11 failed port skew and two scan-enable slews. eco-8 is the 1.125
+GHz grade's ECO stage again on route-11's routed database, with the skew
+session that moves late gates and the shift-mode design session, run by
+hand; its figures are sign-off's timing group on the result, and its DRC
+figure the router's markers.
 
 The layout picture ``mpie_final.png`` is eco-7's final database
 (signoff-9), ``route-7_congestion.png`` the congestion map of route-7's last

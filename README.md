@@ -54,21 +54,24 @@ off; its state is under Speed grade 1.125 GHz below.
 
 Both grades are built by one flow from the RTL of commit 74cd5b0, each in
 its own build folder, side by side. The 1.0625 GHz grade's first build
-passes sign-off; the 1.125 GHz grade's meets setup and hold and misses port
-skew and two scan-enable slews. Figures are sign-off's on runs route-10 and
-route-11 (flow of commit 5d1dc1d), in runs signoff-10 and signoff-11,
+passes sign-off (signoff-10). The 1.125 GHz grade's first build met setup
+and hold but missed port skew and two scan-enable slews (signoff-11); with
+the ECO stage's new skew and design sessions on the same routed database
+(run eco-8) sign-off's timing group passes every item: setup +10.3 ps, hold
++6.3 ps, port skew 34.9 ps of 44.4. Figures are sign-off's on runs route-10
+and route-11 (flow of commit 5d1dc1d), in runs signoff-10 and signoff-11,
 unless a row names another run.
 
 ![routed mpie-1125](runs/mpie_1125_final.png)
 
 | Target | Limit | `mpie-1062` | `mpie-1125` | Run |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | **SIGNOFF FAIL**: clocks, electrical (27 passed) | `signoff-10`, `signoff-11` |
-| Clock | 941.2 / 888.9 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +8.6 ps setup slack at SS | +9.0 ps (release 1.0's layout: -40.4 ps, `speed-1`) | |
-| Hold at SS and FF | 8 ps uncertainty | +6.3 ps at FF | +3.8 ps at FF | |
-| Port registers | 5% of the period of the mean arrival (47.1 / 44.4 ps) | 31.0 ps | **51.1 ps**: `u_regs.win_addr[2]`, 2 of 405 over | |
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | **SIGNOFF FAIL**: clocks, electrical (27 passed); eco-8: timing group passes, whole run not yet read | `signoff-10`, `signoff-11`, `eco-8` |
+| Clock | 941.2 / 888.9 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +8.6 ps setup slack at SS | +9.0 ps; eco-8 +10.3 ps (release 1.0's layout: -40.4 ps, `speed-1`) | |
+| Hold at SS and FF | 8 ps uncertainty | +6.3 ps at FF | +3.8 ps at FF; eco-8 +6.3 ps | |
+| Port registers | 5% of the period of the mean arrival (47.1 / 44.4 ps) | 31.0 ps | **51.1 ps**: `u_regs.win_addr[2]`, 2 of 405 over; eco-8 34.9 ps, none over | |
 | Clock pin slew | at most 60 ps at TT | 37.4 ps | 40.9 ps | |
-| Slew and load | Liberty's and the SDC's limits | met | **2 scan-enable pins at 327 and 324 ps of 320** | |
+| Slew and load | Liberty's and the SDC's limits | met | **2 scan-enable pins at 327 and 324 ps of 320**; eco-8 met (worst 292 ps) | |
 | Registers' mean clock arrival at ss | | 373.9 ps (release 1.0: 437.7 ps) | 372.4 ps | `route-10`, `route-11` (routed, before the ECO) |
 | Static drop, chip landing every 50 um on each M7 strap | at most 2.5% per rail | 2.05% VSS, 1.38% VDD | 1.70% VSS, 1.57% VDD | |
 | Power on the workload at TT | | 105.0 mW (82.0 mW SRAMs) | 108.0 mW (83.7 mW SRAMs) | |
@@ -124,24 +127,21 @@ Done for release 1.1 (1.125 GHz):
   or from the ring the drop would be about 9%.
 - The ECO stage's skew session moves late gated branches up one level of
   the tree (it used to trim balance chains, and found none on either grade),
-  and a shift-mode design session repairs the scan enable's net. Both are
-  in the flow; the first run with them (eco-8, 1.125 GHz) is under way.
+  and a shift-mode design session repairs the scan enable's net (run eco-8).
+  The procedures that the skew session shares with the tree stage's
+  balance step are in one file.
 - `scripts/clock_report.tcl` by branch and levels, with the port registers'
   skew as sign-off reads it; `scripts/path_causes.tcl` and `.py`;
   `scripts/drc_windows.py` and `scripts/drc_seeds.sh` for DRC coverage.
 
 Open:
 
-- `mpie-1125` port skew: 51.1 ps against 44.4 ps on the sequencer's and the
-  register file's gated branches, 56 to 58 ps after the registers' mean,
-  whose subtrees have two buffer levels below a delay chain that they share
-  with 755 registers inside the window (`signoff/pending`, run
-  signoff-11). First attempt, under way (run eco-8): the ECO stage's skew
-  session moves the five latest gates up one level, 25 ps earlier each,
-  which should put the latest register at about 34 ps.
-- `mpie-1125` scan-enable slew (2 pins, 327 and 324 ps against 320 ps): the
-  ECO stage's new shift-mode session is being run on both grades
-  (`signoff/pending` until that run's sign-off).
+- `mpie-1125` port skew (51.1 ps of 44.4 in signoff-11) and scan-enable
+  slew (327 ps of 320): met on the routed database of route-11 by the ECO
+  stage's new skew and design sessions, run by hand (eco-8: 34.9 ps, worst
+  slew 292 ps, sign-off's timing group passing). A whole sign-off run of
+  eco-8's layout was started at this landing. Neither has been through a
+  build by `make`, and `signoff/pending` is empty again.
 - The own scan-shift and idle-power checks of route-10 and route-11 stopped
   in `make signoff` for want of a model of the SLVT clock gate. With the
   model added both passed when run by hand on the same layouts, and the
