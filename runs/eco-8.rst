@@ -71,3 +71,21 @@ committed ECO sessions, but not through ``make``, and the tree stage's
 files have changed since (the balance step's procedures moved to
 ``flow/clock_branches.tcl``, and a comment), so a build by ``make`` starts
 from the tree again.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/mpie.toml -D grade=1125 -j 14`` on eco-8's layout,
+with the folders renamed so that ``build/mpie-1125`` held it::
+
+    ERROR rebuilt      0 of 1 items passed, 0 s
+            error run: rebuilt.built: there is no file build/mpie-1125/views/mpie.lef
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_record_cycles=90271 synth_cells=60282 die_area_um2=35714 core_area_um2=34091 cell_area_um2=8411.8 wire_length_um=5.569e+05 power_mw=107.96 period_ns=0.8889 setup_slack_ns=0.010281 hold_slack_ns=0.006342 ...
+    SIGNOFF FAIL mpie-1125 (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+Every check but rebuilt passed: the hand-run stage wrote no views, so
+there was nothing to compare. The drop with landing points every 50 um
+read 1.70% (VSS) and 1.57% (VDD), power 108 mW at TT, and the record check
+held the figures within 2% of signoff-11's. The project's own checks were
+not run on this layout.

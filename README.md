@@ -66,7 +66,7 @@ unless a row names another run.
 
 | Target | Limit | `mpie-1062` | `mpie-1125` | Run |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | **SIGNOFF FAIL**: clocks, electrical (27 passed); eco-8: timing group passes, whole run not yet read | `signoff-10`, `signoff-11`, `eco-8` |
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | **SIGNOFF FAIL**: clocks, electrical (27 passed); eco-8: 29 passed, rebuilt failed for want of views (the stage was run by hand) | `signoff-10`, `signoff-11`, `eco-8` |
 | Clock | 941.2 / 888.9 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +8.6 ps setup slack at SS | +9.0 ps; eco-8 +10.3 ps (release 1.0's layout: -40.4 ps, `speed-1`) | |
 | Hold at SS and FF | 8 ps uncertainty | +6.3 ps at FF | +3.8 ps at FF; eco-8 +6.3 ps | |
 | Port registers | 5% of the period of the mean arrival (47.1 / 44.4 ps) | 31.0 ps | **51.1 ps**: `u_regs.win_addr[2]`, 2 of 405 over; eco-8 34.9 ps, none over | |
@@ -139,9 +139,10 @@ Open:
 - `mpie-1125` port skew (51.1 ps of 44.4 in signoff-11) and scan-enable
   slew (327 ps of 320): met on the routed database of route-11 by the ECO
   stage's new skew and design sessions, run by hand (eco-8: 34.9 ps, worst
-  slew 292 ps, sign-off's timing group passing). A whole sign-off run of
-  eco-8's layout was started at this landing. Neither has been through a
-  build by `make`, and `signoff/pending` is empty again.
+  slew 292 ps). A whole sign-off run of eco-8's layout passed every check
+  but rebuilt, which had no views to compare because the stage was run by
+  hand; the own checks were not run on it. Neither session has been through
+  a build by `make`, and `signoff/pending` is empty again.
 - The own scan-shift and idle-power checks of route-10 and route-11 stopped
   in `make signoff` for want of a model of the SLVT clock gate. With the
   model added both passed when run by hand on the same layouts, and the
