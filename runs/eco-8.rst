@@ -89,3 +89,23 @@ there was nothing to compare. The drop with landing points every 50 um
 read 1.70% (VSS) and 1.57% (VDD), power 108 mW at TT, and the record check
 held the figures within 2% of signoff-11's. The project's own checks were
 not run on this layout.
+
+Beside eco-8
+------------
+
+The first run of the ECO stage with the design session alone (``make
+views`` on copies of route-10's and route-11's build folders, commit
+4e82862's flow) finished for the 1.0625 GHz grade: the design session found
+3 slew and load misses and placed 10 cells, and the flow's own report on
+the final layout read setup +3.6 ps at ss and hold +6.4 ps at ff. That
+layout was not signed off. The 1.125 GHz copy was stopped in its route of
+every net to free the cores for eco-8, which has the design session too.
+
+``scripts/scan_shift.sh`` passed on eco-8's final netlist, with the SLVT
+clock gate modelled as a wrapper of the LVT one. The layout picture
+``mpie_1125_final.png`` is eco-8's final database.
+With the balance step's procedures moved to ``flow/clock_branches.tcl``,
+``flow/cts.tcl`` on route-11's placement printed the same balance as
+route-11's tree stage (5 buffers taken above late branches, 40 gates
+delayed with 51 buffers, registers from 358.4 to 481.2 ps); the session was
+stopped after that step.

@@ -27,14 +27,6 @@ module ICGx2_ASAP7_75t_SL (
   input  CLK
 );
 
-  reg enable_latch;
-
-  always @(*) begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  ICGx2_ASAP7_75t_L u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 
 endmodule

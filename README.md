@@ -64,6 +64,8 @@ unless a row names another run.
 
 ![routed mpie-1125](runs/mpie_1125_final.png)
 
+The picture is eco-8's final layout of the 1.125 GHz grade.
+
 | Target | Limit | `mpie-1062` | `mpie-1125` | Run |
 |---|---|---|---|---|
 | Verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | **SIGNOFF FAIL**: clocks, electrical (27 passed); eco-8: 29 passed, rebuilt failed for want of views (the stage was run by hand) | `signoff-10`, `signoff-11`, `eco-8` |
