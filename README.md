@@ -230,7 +230,8 @@ run at commit 66fffe5 failed: the two grades' early checks derived the
 shared stack at once and collided in `scripts/derive_stack.tcl`. Commit
 94f36e0 has the 1.125 GHz early check wait for the stack, and its run
 passed in 3,511 s, niced, on a machine that was running both grades' ECO
-stages and sign-off at the same time (load about 18 on 15 cores).
+stages and sign-off at the same time (load about 18 on 15 cores). At
+commit c482e1d it passed in 614 s on an otherwise idle machine.
 
 ## Layout of the repository
 
