@@ -213,15 +213,23 @@ testbench (``+test=NAME``) unless a row says otherwise.
        notes state (50 um), from ``signoff/mpie_sources.toml``, which
        ``scripts/power_sources.py`` writes from the database's straps.
      - run ir-1 (pitches of 30 to 75 um, the strap ends and the ring alone
-       on release-1's layout at 888.9 ps) and each grade's sign-off drop
+       on release-1's layout at 888.9 ps) and each grade's sign-off drop:
+       2.06% on VSS in signoff-12 (``mpie-1062``), 1.70% in signoff-13
+       (``mpie-1125``), against 2.5%
    * - G3
      - The port-register window shrinks to 44.4 ps at 1.125 GHz, and a tree
        with shorter balance chains may move port registers out of it.
      - medium
      - The ECO stage's skew target and the clock report's window come from
        the SDC's period. SLVT clock cells cut the tree's insertion, and
-       port skew at the tree stage fell from 33.2 to 18.6 ps.
-     - runs cts-5 (tree stage) and the ``mpie-1125`` sign-off's port skew
+       port skew at the tree stage fell from 33.2 to 18.6 ps. Routing still
+       made the register file's and sequencer's gated branches late (51.1
+       ps in signoff-11), so the ECO stage's skew session moves each gate
+       with a register later than 5% of the period less 8 ps after the
+       mean onto its driver's input, one tree level up.
+     - runs cts-5 (tree stage), signoff-11 (51.1 ps, failed), eco-8 and
+       signoff-13 (34.9 ps of 44.4, five gates moved, by ``make`` in
+       route-13)
    * - G4
      - The floorplan sized the core from the netlist at 52%, so a grade
        with more cell area would get a different core, pins and straps,
@@ -230,5 +238,6 @@ testbench (``+test=NAME``) unless a row says otherwise.
      - Both grades take release 1.0's core (205.308 x 166.050 um). The
        floorplan check holds the outline to it and the start to 52% within
        one point.
-     - the floorplan check of each grade, and the one committed abstract
-       that both grades' rebuilds are compared with
+     - the floorplan check of each grade (start 51.9% for both in
+       signoff-12 and signoff-13), and the one committed abstract that both
+       grades' rebuilds are compared with

@@ -142,6 +142,11 @@ layout where clk is 888.9 ps. A chip that lands only at the block's edge,
 at the strap ends or on the ring, sees nearly four times the limit, with the
 worst drop over the middle of the SRAM row.
 
+On the final layouts of the two grades, fed every 50 um, sign-off read
+1.38% on VDD and 2.06% on VSS for ``mpie-1062`` (run ``signoff-12``), and
+1.57% on VDD and 1.70% on VSS for ``mpie-1125`` (run ``signoff-13``), both
+worst spots at the top of the SRAM row beside ``u_rec_err_b0``.
+
 Clocks
 ------
 
@@ -164,15 +169,21 @@ Port budgets count from the mean clock arrival at the block's registers, so
 the chip's tree must balance ``clk`` at the block pin against the neighbours'
 registers with the block's insertion delay in mind. The delay from the
 ``clk`` pin to the registers (rising edge, ``scripts/clock_report.tcl`` on
-route-9's final database and its SPEF, an estimate) is:
+each grade's final database and its SPEF, runs route-12 and route-13, an
+estimate) is:
 
-======  ==============  ==============  ==============
-Model   Earliest        Mean            Latest
-======  ==============  ==============  ==============
-ss      344 ps          438 ps          492 ps
-tt      252 ps          322 ps          364 ps
-ff      200 ps          257 ps          292 ps
-======  ==============  ==============  ==============
+======  ===================================  ===================================
+Model   ``mpie-1062``: earliest, mean,       ``mpie-1125``: earliest, mean,
+        latest                               latest
+======  ===================================  ===================================
+ss      299, 374, 439 ps                     302, 372, 413 ps
+tt      227, 286, 338 ps                     230, 284, 317 ps
+ff      187, 237, 282 ps                     190, 236, 268 ps
+======  ===================================  ===================================
+
+Release 1.0's layout had a mean of 438 ps at ss (344 to 492 ps); both
+grades now build the tree from SLVT buffers and clock gates. The two grades'
+mean insertion delays differ by under 3 ps at every corner.
 
 Resets
 ------
@@ -297,30 +308,39 @@ tables on the outputs, the pin capacitances and the insertion delay of
 ``clk``. VDD and VSS are pg_pins. The AXI ports carry no arcs, because aclk
 is generated inside the block and the model can relate arcs only to a clock on
 a port. For the same reason a scan port gets no arcs where its chain starts or
-ends on an aclk flop, which in route-9 is the case at the inputs of chains 3
-to 6 and the outputs of chains 3, 5 and 6. These ports are integrated from
-their budgets above.
+ends on an aclk flop. Chains are stitched by placement, so the ports differ
+by grade: in ``mpie-1062`` (route-12) the inputs of chains 3 to 6 and the
+outputs of chains 3, 5 and 6, in ``mpie-1125`` (route-13) the inputs of
+chains 3, 4 and 6 and the outputs of chains 3 to 6. These ports are
+integrated from their budgets above.
 
 Power
 -----
 
-All figures are at TT, from the sign-off run of route-9's final layout
-(``signoff-9``) and, for idle, from ``scripts/idle_power.sh`` on the same
-layout in the same ``make signoff``.
+All figures are at TT, from the sign-off runs of the two grades' final
+layouts (``signoff-12``, ``signoff-13``) and, for idle, from
+``scripts/idle_power.sh`` on the same layouts in the same ``make signoff``.
+The workload runs clk at each grade's period.
 
-======================================  ==========================================
-Figure                                  Value
-======================================  ==========================================
-workload, whole block                   104.3 mW
-of which SRAMs                          82.0 mW
-of which standard cells                 22.3 mW
-idle, standard cells                    2.40 mW
-idle to workload, standard cells        10.8% (limit 15%)
-======================================  ==========================================
+======================================  ====================  ====================
+Figure                                  ``mpie-1062``         ``mpie-1125``
+======================================  ====================  ====================
+workload, whole block (sign-off)        105.0 mW              108.0 mW
+standard cells on the workload          22.98 mW              24.23 mW
+idle, standard cells                    2.72 mW               2.70 mW
+idle to workload, standard cells        11.8% (limit 15%)     11.1% (limit 15%)
+SLVT share of instances                 1.6% (1,022)          2.1% (1,366)
+======================================  ====================  ====================
 
-The workload is the testbench's sustained run. The SRAM figure is their
-Liberty power plus the specification's figure for each macro. Idle means no
-record in flight. At idle the SRAMs draw a further 29.9 mW by their Liberty,
+Release 1.0 drew 104.3 mW, with 2.40 mW at idle (10.8%). Both grades now
+build the clock tree from SLVT buffers and gates, and the tree's power at TT
+rose from 3.58 to 4.38 mW between release-1 and signoff-10 (the plan, Speed
+grade 1.125 GHz); how much of the idle rise that is was not split out.
+
+The workload is the testbench's sustained run. Sign-off's whole-block
+figure adds to the cells the SRAMs' Liberty power plus the specification's
+figure for each macro. Idle means no record in flight. At idle the SRAMs
+draw a further 29.9 mW (31.6 mW at 1.125 GHz) by their Liberty,
 and the specification gives no idle figure for them. All power figures rest
 on the typical-only SRAM model and are estimates.
 

@@ -1045,15 +1045,44 @@ of both grades feeds the straps every 50 um (``signoff/mpie_sources.toml``,
 written by ``scripts/power_sources.py``), and the integration notes ask the
 chip for that pitch.
 
-State of the grade. Both grades went through the flow side by side (runs
-route-10 and route-11). The 1.0625 GHz grade passed sign-off (signoff-10:
-setup +8.6 ps, hold +6.3 ps, port skew 31.0 ps of 47.1). The 1.125 GHz
-grade met setup (+9.0 ps) and hold (+3.8 ps) with the resizer's Vt swaps and
-the SLVT tree alone (2.1% SLVT), and missed port skew (51.1 ps of 44.4) and
-the slew of two scan-enable pins (signoff-11). The ECO stage's skew session
-now moves late gated branches up a level, and its design session repairs
-the scan enable's net in the shift mode. On route-11's routed database
-they gave setup +10.3 ps, hold +6.3 ps and port skew 34.9 ps, with every
-item of sign-off's timing group passing (run eco-8). No RTL change was
-needed for the period, so the RTL stays at commit 74cd5b0 and the rtl
-check's seven next states proved only by random cycles stay as they were.
+As built
+~~~~~~~~
+
+Both grades are built by ``make`` from the same RTL (commit 74cd5b0) and the
+same flow, each in its own folder (runs route-12 and route-13, both SIGNOFF
+PASS with every own check in signoff-12 and signoff-13). What each lever
+gave at 1.125 GHz, against release 1.0's layout timed at 888.9 ps (-40.4 ps,
+139 endpoints, run speed-1):
+
+==============================  ==============================================
+Lever                           What it gave
+==============================  ==============================================
+SLVT clock buffers and gates    mean insertion at ss from 438 to 372 ps on the
+                                final layout (route-13), half the balance
+                                buffers, and the first setup repair at the
+                                tree stage started 27 ps better (cts-5)
+resizer Vt swaps                the rest of the period: 1,366 SLVT instances
+                                (2.1%), against 35% allowed and an idle budget
+                                that would allow about 70,000; setup +10.3 ps
+                                at SS in signoff-13
+ECO skew session                port skew from 51.1 ps (signoff-11) to 34.9 ps
+                                of 44.4 (signoff-13), by moving five gated
+                                branches up one level; at 1.0625 GHz it moves
+                                two (31.5 ps of 47.1)
+ECO shift-mode design session   scan-enable slew from 327 ps (signoff-11) to
+                                met (worst signal slew 284 ps of 320)
+global-route clock spacing      the global route's hold session at ff from
+                                1,330 s to 151 and 178 s (grt-1, route-12,
+                                route-13)
+RTL                             none needed: no path was left for it
+==============================  ==============================================
+
+The idle ratio is 11.8% at 1.0625 GHz and 11.1% at 1.125 GHz (limit 15%),
+against 10.8% in release 1.0; the SLVT share is 1.6% and 2.1%. The chip's
+landing is every 50 um along each M7 strap, at which the drop is 2.06% on
+VSS at 1.0625 GHz and 1.70% at 1.125 GHz (signoff-12, signoff-13). The RTL
+did not change, so the rtl check's seven next states proved only by random
+cycles stay as they were. The tree stage alone does not meet port skew at
+the routed layout: its placement estimate reads the big branches slow, and
+the late gated branches of the register file and the sequencer show only
+after routing, which is why the ECO stage keeps its skew session.

@@ -56,6 +56,10 @@ route-11      74cd5b0         views           +4.3      0.0        +3.7    0    
 signoff-10    74cd5b0         sign-off        +8.6      0.0        +6.3    n/a          0           8,362.5    ``signoff-10.rst``
 signoff-11    74cd5b0         sign-off        +9.0      0.0        +3.8    n/a          0           8,411.1    ``signoff-10.rst``
 eco-8         74cd5b0         timing group    +10.3     0.0        +6.3    n/a          0           n/a        ``eco-8.rst``
+route-12      74cd5b0         views           +7.5      0.0        +5.7    0            0           n/a        ``route-12.rst``
+route-13      74cd5b0         views           +8.4      0.0        +6.8    0            0           n/a        ``route-12.rst``
+signoff-12    74cd5b0         sign-off        +10.6     0.0        +5.1    n/a          0           8,364.0    ``route-12.rst``
+signoff-13    74cd5b0         sign-off        +10.3     0.0        +6.3    n/a          0           8,411.8    ``route-12.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -165,8 +169,22 @@ session that moves late gates and the shift-mode design session, run by
 hand; its figures are sign-off's timing group on the result, and its DRC
 figure the router's markers.
 
+route-12 (1.0625 GHz, slack at 941.2 ps) and route-13 (1.125 GHz) are both
+grades by ``make`` from fresh clones of commit 33f24f0 with empty build
+folders, side by side, through the ECO stage with its skew and design
+sessions, to views; their slack and hold are the flow's own report on the
+final layout, their DRC figure the router's markers. signoff-12 and
+signoff-13 are ``make signoff`` with ``--record`` on the same layouts after
+``make refresh-views``: SIGNOFF PASS for both, every own check passing, with
+sign-off's figures and its deck's judged markers. route-13 repeats route-11
+and eco-8 byte for byte in its pictures.
+
 The layout picture ``mpie_final.png`` is eco-7's final database
 (signoff-9), ``route-7_congestion.png`` the congestion map of route-7's last
 global route, and ``route-9_congestion.png`` route-9's, which eco-7 and
 signoff-9 share. ``scripts/picture.py`` and ``make congestion`` drew both
 pictures byte for byte from release-1's databases.
+``mpie_1125_final.png`` is eco-8's final layout and ``route-11_congestion.png``
+route-11's global route; both files are byte for byte what
+``scripts/picture.py`` and ``make congestion`` drew from route-13's
+databases.

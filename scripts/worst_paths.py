@@ -51,10 +51,15 @@ def main():
             if not found:
                 sys.exit(f"FAIL: no path in {report}")
             rows += [(slack, start, end, group, mode, corner) for slack, start, end, group in found]
-        rows.sort(key=lambda row: row[0])
+        # A path that two modes time alike (shift repeats func's hold) is one row.
+        merged = {}
+        for slack, start, end, group, mode, corner in rows:
+            key = (slack, start, end, group, corner)
+            merged.setdefault(key, []).append(mode)
+        rows = sorted(merged.items(), key=lambda item: item[0][0])
         print(f"{kind}: {options.count} worst of {len(rows)} reported paths in {len(reports)} reports")
-        for slack, start, end, group, mode, corner in rows[:options.count]:
-            print(f"  {slack * 1000:+7.1f} ps  {mode}/{corner}  {group:10s}  {start} -> {end}")
+        for (slack, start, end, group, corner), modes in rows[:options.count]:
+            print(f"  {slack * 1000:+7.1f} ps  {'+'.join(sorted(modes))}/{corner}  {group:10s}  {start} -> {end}")
 
 
 if __name__ == "__main__":

@@ -52,38 +52,41 @@ off; its state is under Speed grade 1.125 GHz below.
 
 ## Speed grade 1.125 GHz (release 1.1, in progress)
 
-Both grades are built by one flow from the RTL of commit 74cd5b0, each in
-its own build folder, side by side. The 1.0625 GHz grade's first build
-passes sign-off (signoff-10). The 1.125 GHz grade's first build met setup
-and hold but missed port skew and two scan-enable slews (signoff-11); with
-the ECO stage's new skew and design sessions on the same routed database
-(run eco-8) sign-off's timing group passes every item: setup +10.3 ps, hold
-+6.3 ps, port skew 34.9 ps of 44.4. Figures are sign-off's on runs route-10
-and route-11 (flow of commit 5d1dc1d), in runs signoff-10 and signoff-11,
-unless a row names another run.
+Both grades are built by `make` from the RTL of commit 74cd5b0 and the flow
+of commit 33f24f0, each from a fresh clone with an empty build folder, side
+by side (runs route-12 and route-13). After their views were committed,
+`make signoff` on the same layouts gave **SIGNOFF PASS for `mpie-1062` and
+for `mpie-1125`**, with every project check passing (runs signoff-12 and
+signoff-13, `runs/route-12.rst`). The release itself, `make signoff` with
+`--release` from a clean checkout of the commit that holds these views, has
+not run yet, so neither grade of release 1.1 is signed off. Figures are
+sign-off's in signoff-12 and signoff-13 unless a row names another run.
 
 ![routed mpie-1125](runs/mpie_1125_final.png)
 
-The picture is eco-8's final layout of the 1.125 GHz grade.
+The picture is the 1.125 GHz grade's final layout (route-13, byte for byte
+the same as eco-8's).
 
 | Target | Limit | `mpie-1062` | `mpie-1125` | Run |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | **SIGNOFF FAIL**: clocks, electrical (27 passed); eco-8: 29 passed, rebuilt failed for want of views (the stage was run by hand) | `signoff-10`, `signoff-11`, `eco-8` |
-| Clock | 941.2 / 888.9 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +8.6 ps setup slack at SS | +9.0 ps; eco-8 +10.3 ps (release 1.0's layout: -40.4 ps, `speed-1`) | |
-| Hold at SS and FF | 8 ps uncertainty | +6.3 ps at FF | +3.8 ps at FF; eco-8 +6.3 ps | |
-| Port registers | 5% of the period of the mean arrival (47.1 / 44.4 ps) | 31.0 ps | **51.1 ps**: `u_regs.win_addr[2]`, 2 of 405 over; eco-8 34.9 ps, none over | |
-| Clock pin slew | at most 60 ps at TT | 37.4 ps | 40.9 ps | |
-| Slew and load | Liberty's and the SDC's limits | met | **2 scan-enable pins at 327 and 324 ps of 320**; eco-8 met (worst 292 ps) | |
-| Registers' mean clock arrival at ss | | 373.9 ps (release 1.0: 437.7 ps) | 372.4 ps | `route-10`, `route-11` (routed, before the ECO) |
-| Static drop, chip landing every 50 um on each M7 strap | at most 2.5% per rail | 2.05% VSS, 1.38% VDD | 1.70% VSS, 1.57% VDD | |
-| Power on the workload at TT | | 105.0 mW (82.0 mW SRAMs) | 108.0 mW (83.7 mW SRAMs) | |
-| SLVT share | at most 35% of instances | 1.6% (1,019 of 64,787) | 2.1% (1,361 of 65,224) | |
-| Idle standard-cell power | at most 15% of full load | 11.8% (2.72 of 22.98 mW; release 1.0: 10.8%) | 11.1% (2.70 of 24.23 mW) | own check, run by hand |
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; lock not applicable in the clone, record not applicable in a recording run) | **SIGNOFF PASS** (the same) | `signoff-12`, `signoff-13` |
+| Clock | 941.2 / 888.9 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +10.6 ps setup slack at SS (`u_accum.word_q[1]` to `u_accum.read_q[4][24]`) | +10.3 ps (`u_solver.lane_select_q[7][8]` to `u_solver.lag_wdata[254]`); release 1.0's layout at this period: -40.4 ps (`speed-1`) | |
+| Hold at SS and FF | 8 ps uncertainty | +5.1 ps at FF | +6.3 ps at FF | |
+| Port registers | 5% of the period of the mean arrival (47.1 / 44.4 ps) | 31.5 ps, none of 405 over | 34.9 ps, none over (51.1 ps before the ECO stage's skew session, `signoff-11`) | |
+| Clock pin slew | at most 60 ps at TT | 38.2 ps | 36.3 ps | |
+| Slew and load | Liberty's and the SDC's limits | met (worst signal slew 272 ps of 320) | met (284 ps; 327 ps on the scan enable before the shift-mode design session, `signoff-11`) | |
+| Registers' mean clock arrival at ss | | 374.3 ps (299 to 439 ps; release 1.0: 437.7 ps) | 371.9 ps (302 to 413 ps) | `route-12`, `route-13` (`scripts/clock_report.tcl`) |
+| Static drop, chip landing every 50 um on each M7 strap | at most 2.5% per rail | 2.06% VSS, 1.38% VDD | 1.70% VSS, 1.57% VDD | |
+| Power on the workload at TT | | 105.0 mW | 108.0 mW | |
+| SLVT share | at most 35% of instances | 1.6% (1,022 of 64,797) | 2.1% (1,366 of 65,231) | own check |
+| Idle standard-cell power | at most 15% of full load | 11.8% (2.72 of 22.98 mW; release 1.0: 10.8%) | 11.1% (2.70 of 24.23 mW) | own check |
 | Record time | at most 93,000 cycles | 90,271 | 90,271 (same RTL) | |
-| Outline and start | release 1.0's core, 52% within one point | 205.308 x 166.050 um, 51.9% | the same | |
-| Abstract | one for both grades | `views/mpie.lef`, equal to the 1.125 GHz build's | | |
-| DRC | nothing judged | 0 on 76 of 378 windows | 0 on 76 of 378 windows | |
-| Global route's hold session at FF | | 227 s (release-1: 1,330 s) | 239 s | `route-10`, `route-11`, `grt-1` |
+| Outline and start | release 1.0's core, 52% within one point | 205.308 x 166.050 um, 51.9% | the same | own check |
+| Abstract | one for both grades | `views/mpie.lef`, equal to both builds' | | |
+| Timing models | one set per grade | `views/1062/` | `views/1125/` | route-12, route-13 |
+| DRC | nothing judged | 0 on the deck's 76 of 378 windows | 0 on 76 of 378 windows | |
+| Global route's hold session at FF | | 151 s (release-1: 1,330 s) | 178 s | `route-12`, `route-13`, `grt-1` |
+| Cells | | 64,797 instances | 65,231 instances | own check (SLVT share) |
 
 ## Status
 
@@ -113,13 +116,13 @@ Done for release 1.1 (1.125 GHz):
 - Release 1.0's outline fixed in the floorplan for every grade, with the
   floorplan check holding it (design review row G4). Both grades start at
   51.9%, and their abstracts are equal.
-- SLVT clock buffers and gates: insertion at ss down from 438 to 373 ps,
-  half the balance buffers, port skew at the tree stage from 33 to 19 ps
-  (runs cts-5, route-10, route-11), for 0.8 mW more clock power at TT and an
-  idle ratio of 11.8% instead of 10.8%. The resizer's Vt swaps close the rest of
+- SLVT clock buffers and gates: insertion at ss down from 438 to 374 and
+  372 ps on the final layouts, half the balance buffers, port skew at the
+  tree stage from 33 to 19 ps (runs cts-5, route-12, route-13), for 0.8 mW
+  more clock power at TT and an idle ratio of 11.8% instead of 10.8%. The resizer's Vt swaps close the rest of
   the period (160 swaps at the tree stage, 2.1% SLVT in the end, against
   35% allowed and an idle budget that would allow more).
-- The global route's hold session at FF: from 1,330 s to about 230 s, by
+- The global route's hold session at FF: from 1,330 s to 151 and 178 s, by
   routing the clock nets at default spacing in the global-route sessions,
   which avoids the global router's leftover usage on double-spaced clock
   nets (run grt-1).
@@ -129,31 +132,40 @@ Done for release 1.1 (1.125 GHz):
   or from the ring the drop would be about 9%.
 - The ECO stage's skew session moves late gated branches up one level of
   the tree (it used to trim balance chains, and found none on either grade),
-  and a shift-mode design session repairs the scan enable's net (run eco-8).
-  The procedures that the skew session shares with the tree stage's
-  balance step are in one file.
+  and a shift-mode design session repairs the scan enable's net (run eco-8
+  by hand, then route-12 and route-13 by `make`, where it moved two and
+  five gates). The procedures that the skew session shares with the tree
+  stage's balance step are in one file.
+- Both grades by `make` from fresh clones with empty build folders (runs
+  route-12 and route-13, flow of commit 33f24f0), and `make signoff` on
+  their layouts after their views were committed: SIGNOFF PASS for both
+  grades, with every own check passing (signoff-12, signoff-13). Their
+  timing models are in `views/1062/` and `views/1125/`, and their figures in
+  `runs/signoff.csv`, against which the release run's record group will
+  compare. The five worst setup and hold paths of each are in
+  `runs/route-12.rst` (`scripts/worst_paths.py`).
+- The integration notes give both grades' insertion delay, power and scan
+  ports without arcs; the plan has the grade as built, lever by lever; the
+  review table's rows G1 to G4 name their runs.
 - `scripts/clock_report.tcl` by branch and levels, with the port registers'
   skew as sign-off reads it; `scripts/path_causes.tcl` and `.py`;
   `scripts/drc_windows.py` and `scripts/drc_seeds.sh` for DRC coverage.
 
 Open:
 
-- `mpie-1125` port skew (51.1 ps of 44.4 in signoff-11) and scan-enable
-  slew (327 ps of 320): met on the routed database of route-11 by the ECO
-  stage's new skew and design sessions, run by hand (eco-8: 34.9 ps, worst
-  slew 292 ps). A whole sign-off run of eco-8's layout passed every check
-  but rebuilt, which had no views to compare because the stage was run by
-  hand; the own checks were not run on it. Neither session has been through
-  a build by `make`, and `signoff/pending` is empty again.
-- The own scan-shift and idle-power checks of route-10 and route-11 stopped
-  in `make signoff` for want of a model of the SLVT clock gate. With the
-  model added both passed when run by hand on the same layouts, and the
-  other own checks passed in `make signoff`.
-- Release 1.1 itself: `make signoff` of both grades from a clean checkout
-  with an empty build folder, `--release` for each grade whose pending list
-  is empty, and the tag. Not started.
-- DRC coverage: each grade's final layout has been judged on 76 of 378
-  windows; further draws (`scripts/drc_seeds.sh`) have not been run.
+- Release 1.1 itself: `make signoff` of both grades with `--release` from
+  a clean checkout of the commit that holds route-12's and route-13's views,
+  with an empty build folder, and the tag `v1.1`. Not started. Until then
+  neither grade of release 1.1 is signed off; release 1.0 (`v1.0`) stays
+  the signed-off 1.0625 GHz block.
+- DRC coverage: sign-off's deck judged 76 of the 378 windows of each
+  grade's final layout. Further draws with seeds 101 to 111
+  (`scripts/drc_seeds.sh`) are running on route-12's and route-13's layouts
+  and are not yet recorded.
+- `flow/clock_skew.tcl` does not guard against a design without an aclk
+  gate: such a design would stop the ECO stage with an error. This design
+  has one, so the stage runs; the guard was left out to keep the flow of
+  route-12 and route-13 unchanged for the release.
 - Two mutant survivors whose change shows neither at the ports nor at the
   SRAM pins (`runs/function-3.rst`).
 - Sign-off's rtl check proves 7,023 of the 7,030 register next states of
@@ -161,8 +173,6 @@ Open:
   top bit) of the result queue's slots `u_solver.u_fifo.slot_q[0..6]`, rest
   on 64 random runs of 20,000 cycles with no difference
   (`runs/release-1.rst`, Not run). The RTL has not changed, so this stays.
-- The integration notes' Power section and the timing-model notes still
-  give release 1.0's figures.
 
 The design is flat, and its SDC sets no clock-path transition limit.
 
