@@ -219,8 +219,10 @@ database and its SPEF or a placed one), `scripts/path_causes.tcl` and
 `scripts/path_causes.py` (failing setup paths by unit and cause),
 `scripts/hold_buffers.tcl` (buffers by kind, and hold buffers by the
 endpoint that they serve), `scripts/power_sources.py` (landing points on
-the M7 straps), and `scripts/drc_seeds.sh` with `scripts/drc_windows.py`
-(further DRC draws and the share of the die judged).
+the M7 straps), `scripts/drc_seeds.sh` with `scripts/drc_windows.py`
+(further DRC draws and the share of the die judged), and
+`scripts/worst_paths.py` (the worst setup and hold paths of a sign-off
+run, from its path reports).
 
 The test command, run by `.ci/run`, is:
 
