@@ -9,27 +9,40 @@ import sys
 import klayout.db as kdb
 
 
-def window_cells(gds, size, die, pitch):
+def window_cells(gds, size, die, pitch, columns, rows):
     layout = kdb.Layout()
     layout.read(gds)
     top = layout.top_cell()
     # A window keeps whatever crosses its square, so the die's outline and
-    # the straps and rails reach far past it. The layers whose shapes stay
-    # within about a window give its place, by the median of their centres.
-    xs, ys = [], []
+    # the straps and rails reach far past it, and a cell or wire that only
+    # crosses its edge reaches into the next one. Each layer whose shapes
+    # stay within about a window votes for every place whose centre its
+    # extent holds; the place with the most votes (then the most area of
+    # those extents) is the window's. Over an SRAM only the routing layers
+    # vote, which is why the centres of the layers are not used.
+    boxes = []
     for index in layout.layer_indexes():
         box = top.dbbox_per_layer(index)
         if box.empty() or box.width() > 2 * size or box.height() > 2 * size:
             continue
-        xs.append(box.center().x)
-        ys.append(box.center().y)
-    if not xs:
+        boxes.append(box)
+    if not boxes:
         sys.exit(f"FAIL: no layer of {gds} is clipped to a window")
-    xs.sort()
-    ys.sort()
-    column = int(math.floor((xs[len(xs) // 2] - die[0]) / pitch[0]))
-    row = int(math.floor((ys[len(ys) // 2] - die[1]) / pitch[1]))
-    return column, row
+    best = None
+    for column in range(columns):
+        for row in range(rows):
+            cell = kdb.DBox(die[0] + column * pitch[0], die[1] + row * pitch[1],
+                            die[0] + (column + 1) * pitch[0], die[1] + (row + 1) * pitch[1])
+            votes = sum(1 for box in boxes if box.contains(cell.center()))
+            if votes == 0:
+                continue
+            area = sum((box & cell).area() for box in boxes)
+            score = (votes, area)
+            if best is None or score > best[0]:
+                best = (score, column, row)
+    if best is None:
+        sys.exit(f"FAIL: no place of the die lies under the layers of {gds}")
+    return best[1], best[2]
 
 
 def main():
@@ -50,7 +63,7 @@ def main():
         windows = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not windows:
             sys.exit(f"FAIL: no DRC windows in {run}")
-        cells = {window_cells(gds, options.size, options.die, pitch) for gds in windows}
+        cells = {window_cells(gds, options.size, options.die, pitch, columns, rows) for gds in windows}
         if len(cells) != len(windows):
             sys.exit(f"FAIL: {len(windows)} windows of {run} fall on only {len(cells)} places")
         new = len(cells - judged)
