@@ -84,7 +84,7 @@ the same as eco-8's).
 | Outline and start | release 1.0's core, 52% within one point | 205.308 x 166.050 um, 51.9% | the same | own check |
 | Abstract | one for both grades | `views/mpie.lef`, equal to both builds' | | |
 | Timing models | one set per grade | `views/1062/` | `views/1125/` | route-12, route-13 |
-| DRC | nothing judged | 0 on the deck's 76 of 378 windows | 0 on 76 of 378 windows | |
+| DRC | nothing judged | 0 on the deck's 76 of 378 windows; 0 on 281 (74.3%) over 12 draws | 0 on 76 of 378; 0 on 277 (73.3%) over 12 draws | `drc-1` for the draws |
 | Global route's hold session at FF | | 151 s (release-1: 1,330 s) | 178 s | `route-12`, `route-13`, `grt-1` |
 | Cells | | 64,797 instances | 65,231 instances | own check (SLVT share) |
 
@@ -158,10 +158,13 @@ Open:
   with an empty build folder, and the tag `v1.1`. Not started. Until then
   neither grade of release 1.1 is signed off; release 1.0 (`v1.0`) stays
   the signed-off 1.0625 GHz block.
-- DRC coverage: sign-off's deck judged 76 of the 378 windows of each
-  grade's final layout. Further draws with seeds 101 to 111
-  (`scripts/drc_seeds.sh`) are running on route-12's and route-13's layouts
-  and are not yet recorded.
+- DRC coverage (target 90% of the 378 windows): eleven further draws a
+  grade (seeds 101 to 111, `scripts/drc_seeds.sh`, run drc-1) all passed,
+  and with sign-off's own draw judged 74.3% of the windows of `mpie-1062`
+  and 73.3% of `mpie-1125`. Sign-off's draws pass over windows under the
+  SRAMs (3 or 4 of the 40 windows at least 90% over an SRAM were ever
+  drawn, against 217 or 219 of the 228 with no SRAM), so further seeds add
+  about three windows each and 90% is out of reach by seeds.
 - `flow/clock_skew.tcl` does not guard against a design without an aclk
   gate: such a design would stop the ECO stage with an error. This design
   has one, so the stage runs; the guard was left out to keep the flow of
