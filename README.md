@@ -246,7 +246,8 @@ shared stack at once and collided in `scripts/derive_stack.tcl`. Commit
 94f36e0 has the 1.125 GHz early check wait for the stack, and its run
 passed in 3,511 s, niced, on a machine that was running both grades' ECO
 stages and sign-off at the same time (load about 18 on 15 cores). At
-commit c482e1d it passed in 614 s on an otherwise idle machine.
+commit c482e1d it passed in 614 s on an otherwise idle machine, and at
+commit 924b0ac in 582 s beside one single-threaded KLayout session.
 
 ## Layout of the repository
 
