@@ -60,6 +60,10 @@ route-12      74cd5b0         views           +7.5      0.0        +5.7    0    
 route-13      74cd5b0         views           +8.4      0.0        +6.8    0            0           n/a        ``route-12.rst``
 signoff-12    74cd5b0         sign-off        +10.6     0.0        +5.1    n/a          0           8,364.0    ``route-12.rst``
 signoff-13    74cd5b0         sign-off        +10.3     0.0        +6.3    n/a          0           8,411.8    ``route-12.rst``
+signoff-14    74cd5b0         sign-off,       +10.6     0.0        +5.1    n/a          0           8,364.0    ``route-12.rst``
+                              release bars
+signoff-15    74cd5b0         sign-off,       +10.3     0.0        +6.3    n/a          0           8,411.8    ``route-12.rst``
+                              release bars
 drc-1         74cd5b0         drc draws       n/a       n/a        n/a     n/a          0           n/a        ``drc-1.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
@@ -182,6 +186,10 @@ and eco-8 byte for byte in its pictures.
 drc-1 is eleven further draws of sign-off's drc check on each of route-12's
 and route-13's final layouts; its DRC figure is the deck's judged markers
 over all draws (74.3% and 73.3% of the windows judged).
+signoff-14 and signoff-15 are ``make signoff`` with ``--release`` on
+route-12's and route-13's layouts after their checkouts moved to commit
+6fc7b34, which carries their views and figures: SIGNOFF PASS for both with
+the record and rebuilt groups passing, every own check passing.
 
 The layout picture ``mpie_final.png`` is eco-7's final database
 (signoff-9), ``route-7_congestion.png`` the congestion map of route-7's last

@@ -99,7 +99,11 @@ outvoted the routing layers. It now lets each such layer vote for the places
 whose centre its extent holds (commit ee931cc), and every one of the 24
 draws maps its 76 windows to 76 places.
 
-Not run: the deck on the whole die. The flow's own KLayout deck on the whole
-GDS does not filter the markers that stock blocks have, so it would not say
-what sign-off's check says; it was started on route-13's GDS as a probe
-(see the README's open items).
+The deck on the whole die did not finish. As a probe, the flow's own
+KLayout deck (the platform's ``asap7.lydrc``, deep mode, its own eight
+threads) ran on route-13's whole GDS from 05:01 UTC under a 50-minute
+limit. It had reached line 186 of 561, 28 of its 272 rule outputs, at 7.5
+GB when the limit stopped it (exit status 137), mostly on one thread. It
+would also not have said what sign-off's check says, since it reports the
+markers of the rules that stock blocks break as well. No whole-die DRC
+figure exists for either grade.

@@ -185,3 +185,26 @@ Release-1's mean at ss was 438 ps (344 to 492 ps).
 Not done in these runs: the release itself. ``make signoff`` from a clean
 checkout of the commit that holds these views is still to run for both
 grades, with ``--release``.
+
+Release bars on the same layouts: signoff-14 and signoff-15
+-----------------------------------------------------------
+
+With these views and ``runs/signoff.csv`` committed, each clone was moved to
+commit 6fc7b34, where ``make -n signoff`` showed every flow stage up to date
+(the flow's keys equal those of commit 33f24f0 there), and
+``make signoff SIGNOFF_CORES=7 SIGNOFF_ARGS=--release`` ran sign-off with
+the release bars and the own checks on the same final layouts (05:13 to
+05:41 UTC, both grades side by side)::
+
+    signoff-14: PASS  rebuilt      5 of 5 items passed
+                PASS  record       16 of 16 items passed
+                SIGNOFF PASS mpie-1062: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    signoff-15: PASS  rebuilt      5 of 5 items passed
+                PASS  record       16 of 16 items passed
+                SIGNOFF PASS mpie-1125: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The figures lines equal signoff-12's and signoff-13's, every own check
+passed again, and make ended with status 0 for both. These are not the
+release: the layouts come from commit 33f24f0's checkout, not from a clean
+checkout of the commit that carries their views, and the lock group was
+not applicable in these clones.

@@ -57,9 +57,12 @@ of commit 33f24f0, each from a fresh clone with an empty build folder, side
 by side (runs route-12 and route-13). After their views were committed,
 `make signoff` on the same layouts gave **SIGNOFF PASS for `mpie-1062` and
 for `mpie-1125`**, with every project check passing (runs signoff-12 and
-signoff-13, `runs/route-12.rst`). The release itself, `make signoff` with
-`--release` from a clean checkout of the commit that holds these views, has
-not run yet, so neither grade of release 1.1 is signed off. Figures are
+signoff-13, `runs/route-12.rst`). With the views and figures committed,
+`make signoff` with `--release` on the same layouts passed for both grades,
+the record and rebuilt groups included (signoff-14, signoff-15, at commit
+6fc7b34). The release itself, the same from a clean checkout of the commit
+that holds these views with an empty build folder, has not run yet, so
+neither grade of release 1.1 is signed off. Figures are
 sign-off's in signoff-12 and signoff-13 unless a row names another run.
 
 ![routed mpie-1125](runs/mpie_1125_final.png)
@@ -142,7 +145,8 @@ Done for release 1.1 (1.125 GHz):
   grades, with every own check passing (signoff-12, signoff-13). Their
   timing models are in `views/1062/` and `views/1125/`, and their figures in
   `runs/signoff.csv`, against which the release run's record group will
-  compare. The five worst setup and hold paths of each are in
+  compare. `make signoff SIGNOFF_ARGS=--release` on the same layouts at
+  commit 6fc7b34 passed for both grades (signoff-14, signoff-15). The five worst setup and hold paths of each are in
   `runs/route-12.rst` (`scripts/worst_paths.py`).
 - The integration notes give both grades' insertion delay, power and scan
   ports without arcs; the plan has the grade as built, lever by lever; the
@@ -164,7 +168,9 @@ Open:
   and 73.3% of `mpie-1125`. Sign-off's draws pass over windows under the
   SRAMs (3 or 4 of the 40 windows at least 90% over an SRAM were ever
   drawn, against 217 or 219 of the 228 with no SRAM), so further seeds add
-  about three windows each and 90% is out of reach by seeds.
+  about three windows each and 90% is out of reach by seeds. The flow's
+  own deck on the whole die, tried as a probe, had run 28 of its 272 rule
+  outputs when its 50-minute limit stopped it.
 - `flow/clock_skew.tcl` does not guard against a design without an aclk
   gate: such a design would stop the ECO stage with an error. This design
   has one, so the stage runs; the guard was left out to keep the flow of
