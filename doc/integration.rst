@@ -144,8 +144,10 @@ worst drop over the middle of the SRAM row.
 
 On the final layouts of the two grades, fed every 50 um, sign-off read
 1.38% on VDD and 2.06% on VSS for ``mpie-1062`` (run ``signoff-12``), and
-1.57% on VDD and 1.70% on VSS for ``mpie-1125`` (run ``signoff-13``), both
-worst spots at the top of the SRAM row beside ``u_rec_err_b0``.
+1.57% on VDD and 1.70% on VSS for ``mpie-1125`` (run ``signoff-13``). In
+both grades the worst VSS spot is at the top of the SRAM row beside
+``u_rec_err_b0``'s clock buffer, and the worst VDD spot beside
+``u_rec_err_a1``'s.
 
 Clocks
 ------

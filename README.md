@@ -122,7 +122,8 @@ Done for release 1.1 (1.125 GHz):
 - SLVT clock buffers and gates: insertion at ss down from 438 to 374 and
   372 ps on the final layouts, half the balance buffers, port skew at the
   tree stage from 33 to 19 ps (runs cts-5, route-12, route-13), for 0.8 mW
-  more clock power at TT and an idle ratio of 11.8% instead of 10.8%. The resizer's Vt swaps close the rest of
+  more clock power at TT and an idle ratio of 11.8% instead of 10.8%. The
+  resizer's Vt swaps close the rest of
   the period (160 swaps at the tree stage, 2.1% SLVT in the end, against
   35% allowed and an idle budget that would allow more).
 - The global route's hold session at FF: from 1,330 s to 151 and 178 s, by
@@ -146,8 +147,9 @@ Done for release 1.1 (1.125 GHz):
   timing models are in `views/1062/` and `views/1125/`, and their figures in
   `runs/signoff.csv`, against which the release run's record group will
   compare. `make signoff SIGNOFF_ARGS=--release` on the same layouts at
-  commit 6fc7b34 passed for both grades (signoff-14, signoff-15). The five worst setup and hold paths of each are in
-  `runs/route-12.rst` (`scripts/worst_paths.py`).
+  commit 6fc7b34 passed for both grades (signoff-14, signoff-15). The
+  five worst setup and hold paths of each are in `runs/route-12.rst`
+  (`scripts/worst_paths.py`).
 - The integration notes give both grades' insertion delay, power and scan
   ports without arcs; the plan has the grade as built, lever by lever; the
   review table's rows G1 to G4 name their runs.
