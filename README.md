@@ -255,7 +255,8 @@ shared stack at once and collided in `scripts/derive_stack.tcl`. Commit
 passed in 3,511 s, niced, on a machine that was running both grades' ECO
 stages and sign-off at the same time (load about 18 on 15 cores). At
 commit c482e1d it passed in 614 s on an otherwise idle machine, and at
-commit 924b0ac in 582 s beside one single-threaded KLayout session.
+commit 924b0ac in 582 s beside one single-threaded KLayout session, and
+at commit af6dfd0 in 636 s on an otherwise idle machine.
 
 ## Layout of the repository
 
