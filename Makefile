@@ -146,6 +146,16 @@ CI_PARTS := test-model test-grades test-fourstate test-function check_floorplan 
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) --output-sync=target $(CI_PARTS)
 
+# The flow's DRC deck on each window that the grade's sign-off draws left
+# out (the whole run's and those of scripts/drc_seeds.sh), judged against the
+# rules of those draws' own markers (scripts/drc_rest.py).
+DRC_REST_RUNS = $(patsubst %/report.json,%,$(wildcard $(SIGNOFF_OUT)/mpie/report.json $(SIGNOFF_OUT)/drc-seed-*/report.json))
+
+.PHONY: drc-rest
+
+drc-rest:
+	$(PYTHON_EXE) scripts/drc_rest.py $(FINAL_DIR)/6_final.gds $(DRC_REST_RUNS) --out $(SIGNOFF_OUT)/drc-rest --jobs $(SIGNOFF_CORES)
+
 # Sign-off
 # The whole sign-off run and the project's own checks on the final layout.
 # Each runs whatever the others give, and the target fails if any of them
