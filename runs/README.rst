@@ -65,6 +65,7 @@ signoff-14    74cd5b0         sign-off,       +10.6     0.0        +5.1    n/a  
 signoff-15    74cd5b0         sign-off,       +10.3     0.0        +6.3    n/a          0           8,411.8    ``route-12.rst``
                               release bars
 drc-1         74cd5b0         drc draws       n/a       n/a        n/a     n/a          0           n/a        ``drc-1.rst``
+drc-2         74cd5b0         own DRC script  n/a       n/a        n/a     n/a          0           n/a        ``drc-2.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -186,6 +187,9 @@ and eco-8 byte for byte in its pictures.
 drc-1 is eleven further draws of sign-off's drc check on each of route-12's
 and route-13's final layouts; its DRC figure is the deck's judged markers
 over all draws (74.3% and 73.3% of the windows judged).
+drc-2 is the project's ``scripts/drc_rest.py`` on the same layouts: the
+flow's deck on the 97 and 101 windows that those draws left out; its DRC
+figure is the markers of rules that sign-off judges (none).
 signoff-14 and signoff-15 are ``make signoff`` with ``--release`` on
 route-12's and route-13's layouts after their checkouts moved to commit
 6fc7b34, which carries their views and figures: SIGNOFF PASS for both with

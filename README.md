@@ -87,7 +87,7 @@ the same as eco-8's).
 | Outline and start | release 1.0's core, 52% within one point | 205.308 x 166.050 um, 51.9% | the same | own check |
 | Abstract | one for both grades | `views/mpie.lef`, equal to both builds' | | |
 | Timing models | one set per grade | `views/1062/` | `views/1125/` | route-12, route-13 |
-| DRC | nothing judged | 0 on the deck's 76 of 378 windows; 0 on 281 (74.3%) over 12 draws | 0 on 76 of 378; 0 on 277 (73.3%) over 12 draws | `drc-1` for the draws |
+| DRC | nothing judged | 0 on the deck's 76 of 378 windows; 0 on 281 (74.3%) over 12 draws; the other 97 by the project's own script: no marker of a rule that sign-off judges | 0 on 76 of 378; 0 on 277 (73.3%) over 12 draws; the other 101 by the own script: the same | `drc-1` for the draws, `drc-2` for the script |
 | Global route's hold session at FF | | 151 s (release-1: 1,330 s) | 178 s | `route-12`, `route-13`, `grt-1` |
 | Cells | | 64,797 instances | 65,231 instances | own check (SLVT share) |
 
@@ -155,7 +155,9 @@ Done for release 1.1 (1.125 GHz):
   review table's rows G1 to G4 name their runs.
 - `scripts/clock_report.tcl` by branch and levels, with the port registers'
   skew as sign-off reads it; `scripts/path_causes.tcl` and `.py`;
-  `scripts/drc_windows.py` and `scripts/drc_seeds.sh` for DRC coverage.
+  `scripts/drc_windows.py` and `scripts/drc_seeds.sh` for DRC coverage,
+  and `scripts/drc_rest.py` for the windows that sign-off's draws leave
+  out (run drc-2).
 
 Open:
 
@@ -164,15 +166,21 @@ Open:
   with an empty build folder, and the tag `v1.1`. Not started. Until then
   neither grade of release 1.1 is signed off; release 1.0 (`v1.0`) stays
   the signed-off 1.0625 GHz block.
-- DRC coverage (target 90% of the 378 windows): eleven further draws a
-  grade (seeds 101 to 111, `scripts/drc_seeds.sh`, run drc-1) all passed,
-  and with sign-off's own draw judged 74.3% of the windows of `mpie-1062`
-  and 73.3% of `mpie-1125`. Sign-off's draws pass over windows under the
-  SRAMs (3 or 4 of the 40 windows at least 90% over an SRAM were ever
-  drawn, against 217 or 219 of the 228 with no SRAM), so further seeds add
-  about three windows each and 90% is out of reach by seeds. The flow's
-  own deck on the whole die, tried as a probe, had run 28 of its 272 rule
-  outputs when its 50-minute limit stopped it.
+- DRC coverage by sign-off's draws (target 90% of the 378 windows), tool:
+  sign-off's drc check draws its windows so that those over the SRAMs are
+  seldom chosen. Eleven further draws a grade (seeds 101 to 111,
+  `scripts/drc_seeds.sh`, run drc-1) all passed, and with sign-off's own
+  draw judged 74.3% of the windows of `mpie-1062` and 73.3% of `mpie-1125`
+  (3 or 4 of the 40 windows at least 90% over an SRAM were ever drawn,
+  against 217 or 219 of the 228 with no SRAM), so further seeds add about
+  three windows each and 90% is out of reach by seeds. The project's own
+  script `scripts/drc_rest.py` (`make drc-rest`) stands in: it runs the
+  flow's deck on each window that the draws left out and fails on a marker
+  of any rule that those passing draws did not report. On route-12's and
+  route-13's layouts it passed on the other 97 and 101 windows (run drc-2),
+  so every window of each grade has been judged once, 74.3% and 73.3% of
+  them by sign-off. The flow's deck on the whole die, tried as a probe, had
+  run 28 of its 272 rule outputs when its 50-minute limit stopped it.
 - `flow/clock_skew.tcl` does not guard against a design without an aclk
   gate: such a design would stop the ECO stage with an error. This design
   has one, so the stage runs; the guard was left out to keep the flow of
@@ -208,6 +216,7 @@ files.
 | `make signoff` | the whole flow, then `signoff run signoff/mpie.toml -D grade=GRADE` and the project's own checks on the final layout; fails if any of them fails (`SIGNOFF_ARGS=--record` renews the grade's rows of `runs/signoff.csv`) |
 | `make congestion` | the congestion map and usage by layer of the last global route (`scripts/congestion_map.py`) |
 | `make check_floorplan` | holds the placed design to the floorplan, grid and scan targets |
+| `make drc-rest` | the flow's DRC deck on each window that the grade's sign-off runs under `build/mpie-GRADE/signoff/` did not judge (`scripts/drc_rest.py`); fails on a marker of a rule that those runs did not report |
 | `make test-columns` | the testbench at 12, 16 and 20 columns |
 | `make test-fourstate` | four-state reset simulation in Icarus |
 | `make test-grades` | holds `design-1062.json` and `design-1125.json` to `design.json` with each grade's period (`scripts/grade_design.py`) |
