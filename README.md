@@ -163,7 +163,8 @@ Open:
 
 - Release 1.1 itself: `make signoff` of both grades with `--release` from
   a clean checkout of the commit that holds route-12's and route-13's views,
-  with an empty build folder, and the tag `v1.1`. Not started. Until then
+  with an empty build folder, and the tag `v1.1`. Running as release-2,
+  from clean clones of commit 6593a87, both grades side by side. Until then
   neither grade of release 1.1 is signed off; release 1.0 (`v1.0`) stays
   the signed-off 1.0625 GHz block.
 - DRC coverage by sign-off's draws (target 90% of the 378 windows), tool:
