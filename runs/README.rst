@@ -66,6 +66,8 @@ signoff-15    74cd5b0         sign-off,       +10.3     0.0        +6.3    n/a  
                               release bars
 drc-1         74cd5b0         drc draws       n/a       n/a        n/a     n/a          0           n/a        ``drc-1.rst``
 drc-2         74cd5b0         own DRC script  n/a       n/a        n/a     n/a          0           n/a        ``drc-2.rst``
+release-2     74cd5b0         sign-off        +10.6     0.0        +5.1    0            0           8,364.0    ``release-2.rst``
+release-2     74cd5b0         sign-off        +10.3     0.0        +6.3    0            0           8,411.8    ``release-2.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -190,6 +192,11 @@ over all draws (74.3% and 73.3% of the windows judged).
 drc-2 is the project's ``scripts/drc_rest.py`` on the same layouts: the
 flow's deck on the 97 and 101 windows that those draws left out; its DRC
 figure is the markers of rules that sign-off judges (none).
+release-2 is ``make signoff`` with ``--release`` of both grades from clean
+clones of commit 6593a87 (tag ``v1.1``), side by side: its first row is
+``mpie-1062`` (slack at 941.2 ps), its second ``mpie-1125`` (888.9 ps).
+SIGNOFF PASS for both, every own check passing; the layouts equal
+route-12's and route-13's.
 signoff-14 and signoff-15 are ``make signoff`` with ``--release`` on
 route-12's and route-13's layouts after their checkouts moved to commit
 6fc7b34, which carries their views and figures: SIGNOFF PASS for both with

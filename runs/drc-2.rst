@@ -72,6 +72,17 @@ been judged once: 281 by sign-off and 97 by the script (``mpie-1062``), 277
 and 101 (``mpie-1125``). The windows left to the script lie mostly in rows
 0 to 8 (y below 85 um), where the SRAMs stand.
 
+On release-2's layouts
+----------------------
+
+The same command ran on release-2's final GDS of each grade (10:21 to 10:39
+UTC, three windows at a time a grade), with release-2's own sign-off run and
+drc-1's eleven draws as the sign-off runs (release-2's layouts have the
+geometry of route-12's and route-13's). It judged the same 97 and 101
+windows and printed, window by window, the same lines and totals as above:
+``PASS: 97 windows`` and ``PASS: 101 windows``. release-2's own draw judged
+the same 76 windows as signoff-14's and signoff-15's.
+
 Trials before these runs
 ------------------------
 

@@ -14,6 +14,15 @@ signoff/mpie.toml -D grade=1125`).
 
 ![routed mpie](runs/mpie_final.png)
 
+**Release 1.1 is commit 6593a87 (tag `v1.1`), and both grades are signed
+off.** `make signoff GRADE=1062` and `make signoff GRADE=1125`, each from a
+clean checkout of that commit with an empty build folder, give **SIGNOFF
+PASS on `mpie-1062` and on `mpie-1125`**, with `signoff run
+signoff/mpie.toml --release` inside each (30 passed, the lock, record and
+rebuilt groups included) and every project check passing, in run release-2
+(`runs/release-2.rst`). Their figures are under Release 1.1 below. Items
+still open are listed under Status.
+
 Release 1.0 is commit a559f2b (tag `v1.0`), the 1.0625 GHz grade alone.
 `make signoff` from a clean checkout of it with an empty build folder gives
 **SIGNOFF PASS** on `mpie`, with `signoff run signoff/mpie.toml --release`
@@ -21,9 +30,6 @@ inside it (30 passed) and every project check passing, in run release-1
 (`runs/release-1.rst`). The table below is release-1's unless its row names
 another run. Hold at the SRAM pins, the drop and the power rest on the
 fakeram's typical-only view and are estimates.
-
-Release 1.1, which adds the 1.125 GHz grade, is in progress and not signed
-off; its state is under Speed grade 1.125 GHz below.
 
 ## Targets and results of release 1.0 (1.0625 GHz)
 
@@ -50,7 +56,7 @@ off; its state is under Speed grade 1.125 GHz below.
 | Coverage | 90% of lines and branches (sign-off) | 99.75% of lines, 98.7% of branches | `release-1` |
 | Mutants | 85% of 30, 70% of 20 in control (sign-off) | 29 of 30, 19 of 20; the 2 survivors are reasoned in run function-3 | `release-1` |
 
-## Speed grade 1.125 GHz (release 1.1, in progress)
+## Release 1.1: both speed grades
 
 Both grades are built by `make` from the RTL of commit 74cd5b0 and the flow
 of commit 33f24f0, each from a fresh clone with an empty build folder, side
@@ -60,10 +66,12 @@ for `mpie-1125`**, with every project check passing (runs signoff-12 and
 signoff-13, `runs/route-12.rst`). With the views and figures committed,
 `make signoff` with `--release` on the same layouts passed for both grades,
 the record and rebuilt groups included (signoff-14, signoff-15, at commit
-6fc7b34). The release itself, the same from a clean checkout of the commit
-that holds these views with an empty build folder, has not run yet, so
-neither grade of release 1.1 is signed off. Figures are
-sign-off's in signoff-12 and signoff-13 unless a row names another run.
+6fc7b34). The release, release-2, is `make signoff` with `--release` of
+both grades from clean checkouts of commit 6593a87 (tag `v1.1`) with empty
+build folders: SIGNOFF PASS for both, every project check passing, and
+layouts equal to route-12's and route-13's (the same netlists and DEF, GDS
+of the same geometry). Figures are sign-off's in release-2, which equal
+signoff-12's and signoff-13's, unless a row names another run.
 
 ![routed mpie-1125](runs/mpie_1125_final.png)
 
@@ -72,7 +80,7 @@ the same as eco-8's).
 
 | Target | Limit | `mpie-1062` | `mpie-1125` | Run |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; lock not applicable in the clone, record not applicable in a recording run) | **SIGNOFF PASS** (the same) | `signoff-12`, `signoff-13` |
+| Verdict | SIGNOFF PASS with `--release` from a clean checkout | **SIGNOFF PASS** (30 passed; lock 3 of 3, record 16 of 16, rebuilt 5 of 5) | **SIGNOFF PASS** (the same) | `release-2` |
 | Clock | 941.2 / 888.9 ps at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | +10.6 ps setup slack at SS (`u_accum.word_q[1]` to `u_accum.read_q[4][24]`) | +10.3 ps (`u_solver.lane_select_q[7][8]` to `u_solver.lag_wdata[254]`); release 1.0's layout at this period: -40.4 ps (`speed-1`) | |
 | Hold at SS and FF | 8 ps uncertainty | +5.1 ps at FF | +6.3 ps at FF | |
 | Port registers | 5% of the period of the mean arrival (47.1 / 44.4 ps) | 31.5 ps, none of 405 over | 34.9 ps, none over (51.1 ps before the ECO stage's skew session, `signoff-11`) | |
@@ -88,7 +96,7 @@ the same as eco-8's).
 | Abstract | one for both grades | `views/mpie.lef`, equal to both builds' | | |
 | Timing models | one set per grade | `views/1062/` | `views/1125/` | route-12, route-13 |
 | DRC | nothing judged | 0 on the deck's 76 of 378 windows; 0 on 281 (74.3%) over 12 draws; the other 97 by the project's own script: no marker of a rule that sign-off judges | 0 on 76 of 378; 0 on 277 (73.3%) over 12 draws; the other 101 by the own script: the same | `drc-1` for the draws, `drc-2` for the script |
-| Global route's hold session at FF | | 151 s (release-1: 1,330 s) | 178 s | `route-12`, `route-13`, `grt-1` |
+| Global route's hold session at FF | | 151 s in route-12, 240 s in release-2 (release-1: 1,330 s) | 178 s, 251 s | `route-12`, `route-13`, `release-2`, `grt-1` |
 | Cells | | 64,797 instances | 65,231 instances | own check (SLVT share) |
 
 ## Status
@@ -108,7 +116,7 @@ the flow by `make` from synthesis to the hand-off views; SIGNOFF PASS in
 signoff-9 and, from a clean checkout of commit a559f2b, in release-1, with
 every project check passing.
 
-Done for release 1.1 (1.125 GHz):
+Done for release 1.1 (both grades, signed off):
 
 - One SDC, build folder, design file and set of timing models per grade
   (`GRADE=1125`, `signoff/mpie.toml -D grade=1125`). A 1125 run given the
@@ -145,8 +153,8 @@ Done for release 1.1 (1.125 GHz):
   their layouts after their views were committed: SIGNOFF PASS for both
   grades, with every own check passing (signoff-12, signoff-13). Their
   timing models are in `views/1062/` and `views/1125/`, and their figures in
-  `runs/signoff.csv`, against which the release run's record group will
-  compare. `make signoff SIGNOFF_ARGS=--release` on the same layouts at
+  `runs/signoff.csv`, against which release-2's record group compared
+  them. `make signoff SIGNOFF_ARGS=--release` on the same layouts at
   commit 6fc7b34 passed for both grades (signoff-14, signoff-15). The
   five worst setup and hold paths of each are in `runs/route-12.rst`
   (`scripts/worst_paths.py`).
@@ -158,15 +166,14 @@ Done for release 1.1 (1.125 GHz):
   `scripts/drc_windows.py` and `scripts/drc_seeds.sh` for DRC coverage,
   and `scripts/drc_rest.py` for the windows that sign-off's draws leave
   out (run drc-2).
+- Release 1.1 (run release-2): `make signoff` of both grades with
+  `--release` from clean clones of commit 6593a87 with empty build
+  folders, side by side, 3 h 49 min and 3 h 51 min: SIGNOFF PASS for
+  `mpie-1062` and `mpie-1125`, 30 passed each with the lock, record and
+  rebuilt groups, every project check passing. Tag `v1.1` is on 6593a87.
 
 Open:
 
-- Release 1.1 itself: `make signoff` of both grades with `--release` from
-  a clean checkout of the commit that holds route-12's and route-13's views,
-  with an empty build folder, and the tag `v1.1`. Running as release-2,
-  from clean clones of commit 6593a87, both grades side by side. Until then
-  neither grade of release 1.1 is signed off; release 1.0 (`v1.0`) stays
-  the signed-off 1.0625 GHz block.
 - DRC coverage by sign-off's draws (target 90% of the 378 windows), tool:
   sign-off's drc check draws its windows so that those over the SRAMs are
   seldom chosen. Eleven further draws a grade (seeds 101 to 111,
@@ -178,14 +185,16 @@ Open:
   script `scripts/drc_rest.py` (`make drc-rest`) stands in: it runs the
   flow's deck on each window that the draws left out and fails on a marker
   of any rule that those passing draws did not report. On route-12's and
-  route-13's layouts it passed on the other 97 and 101 windows (run drc-2),
+  route-13's layouts, and again on release-2's (the same geometry), it
+  passed on the other 97 and 101 windows (run drc-2),
   so every window of each grade has been judged once, 74.3% and 73.3% of
   them by sign-off. The flow's deck on the whole die, tried as a probe, had
   run 28 of its 272 rule outputs when its 50-minute limit stopped it.
 - `flow/clock_skew.tcl` does not guard against a design without an aclk
   gate: such a design would stop the ECO stage with an error. This design
   has one, so the stage runs; the guard was left out to keep the flow of
-  route-12 and route-13 unchanged for the release.
+  route-12 and route-13 unchanged for the release, and is still out at
+  `v1.1`.
 - Two mutant survivors whose change shows neither at the ports nor at the
   SRAM pins (`runs/function-3.rst`).
 - Sign-off's rtl check proves 7,023 of the 7,030 register next states of
@@ -266,7 +275,8 @@ passed in 3,511 s, niced, on a machine that was running both grades' ECO
 stages and sign-off at the same time (load about 18 on 15 cores). At
 commit c482e1d it passed in 614 s on an otherwise idle machine, and at
 commit 924b0ac in 582 s beside one single-threaded KLayout session, and
-at commit af6dfd0 in 636 s on an otherwise idle machine.
+at commit af6dfd0 in 636 s on an otherwise idle machine, and at commit
+aaf424b in 840 s beside drc-2's script on six cores.
 
 ## Layout of the repository
 
