@@ -104,14 +104,14 @@ clean::
 # Checks
 #
 # CI runs the function checks, the model's own test, the grades' design
-# files, the four-state reset simulation, the flow through placement with the
+# files, the four-state reset simulation, the reset masks' reach, the flow through placement with the
 # floorplan check, the early sign-off checks of both grades on their placed
 # databases, and the placement-level sign-off checks on the 1.0625 GHz one.
 SIGNOFF_CONFIG := signoff/mpie.toml -D grade=$(GRADE)
 SIGNOFF_OUT := build/mpie-$(GRADE)/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: test-model test-grades test-fourstate test-columns test-function early early-1125 layout-checks ci signoff
+.PHONY: test-model test-grades test-fourstate test-mask test-columns test-function early early-1125 layout-checks ci signoff
 
 test-model:
 	python3 model/test_model.py
@@ -122,6 +122,10 @@ test-grades:
 
 test-fourstate:
 	bash scripts/fourstate.sh
+
+# each reset mask reaches its handshake outputs, and one flop behind each
+test-mask:
+	python3 scripts/mask_reach.py
 
 test-columns:
 	bash scripts/test_columns.sh
@@ -141,7 +145,7 @@ layout-checks: place
 # The function checks and the flow through placement share no files, so
 # they run side by side: the bench on SIGNOFF_CORES threads beside a flow
 # session of four for each grade.
-CI_PARTS := test-model test-grades test-fourstate test-function check_floorplan early early-1125 layout-checks
+CI_PARTS := test-model test-grades test-fourstate test-mask test-function check_floorplan early early-1125 layout-checks
 
 ci:
 	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) --output-sync=target $(CI_PARTS)
