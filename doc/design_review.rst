@@ -100,10 +100,15 @@ testbench (``+test=NAME``) unless a row says otherwise.
        drops ``s_axi_awready`` unrelated to aclk, or ``axi_rst_n`` cuts some
        bits of a register write on clk.
      - high
-     - Each reset has a mask for its own handshake outputs only and a reset
-       synchronized at both edges, which is all the other domain reads. During
-       ``rst_n`` the AXI readies close from aclk flops.
-     - ``reset_sweep``, ``reset_traffic``, ``reset_solve`` and the crossings
+     - Each reset has a mask and a reset synchronized at both edges, which is
+       all the other domain reads. The mask drives only its own domain's
+       handshake outputs. Capture and the result FIFO take and pop on their
+       own flops, and the AXI slave samples each channel's take in one flop
+       and forms the rest of its state from flops, so a reset falling at any
+       point of a cycle gives one decision per channel. During ``rst_n`` the
+       AXI readies close from aclk flops.
+     - ``scripts/mask_reach.py`` (``make test-mask``) on the elaborated RTL,
+       ``reset_sweep``, ``reset_traffic``, ``reset_solve`` and the crossings
        check
    * - S2
      - Two reflections one lag apart with correlated symbols. The solver

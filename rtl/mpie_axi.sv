@@ -37,150 +37,195 @@ module mpie_axi (
   input  logic [31:0] rd_data
 );
 
-  logic        awready_q;
-  logic        wready_q;
+  // The port readies carry the asynchronous AXI reset mask, so a take can
+  // change at any point of a cycle. We sample each take in one flop and keep
+  // the state as it stood before the last edge, and form the state after it
+  // from flops alone. A reset falling inside an edge's setup window then gives
+  // one decision per channel, and a transfer is taken whole or not at all.
+
+  // state before the last aclk edge
+  logic        pre_aw_held;
+  logic        pre_w_held;
+  logic        pre_refuse;
+  logic        pre_wr_wait;
+  logic        pre_wr_req;
+  logic        pre_bvalid;
+  logic        pre_bslverr;
+  logic [11:0] pre_awaddr;
+  logic [31:0] pre_wdata;
+  logic [3:0]  pre_wstrb;
+  logic        pre_rd_wait;
+  logic        pre_rd_req;
+  logic        pre_rvalid;
+  logic        pre_rslverr;
+  logic [31:0] pre_rdata;
+  logic [11:0] pre_araddr;
+
+  // what the last aclk edge saw
+  logic        aw_take_q;
+  logic        w_take_q;
+  logic        ar_take_q;
+  logic        clk_rst_n_q;
+  logic        bready_q;
+  logic        rready_q;
+  logic        wr_ack_q;
+  logic        rd_ack_q;
+  logic [11:0] awaddr_in_q;
+  logic [31:0] wdata_in_q;
+  logic [3:0]  wstrb_in_q;
+  logic [11:0] araddr_in_q;
+  logic [31:0] rdata_in_q;
+
+  // state after the last aclk edge
+  logic        awready;
+  logic        wready;
   logic        aw_held;
   logic        w_held;
-  logic        refuse_q;
+  logic        refuse;
   logic        wr_wait;
-  logic        wr_req_q;
-  logic        bvalid_q;
-  logic        bslverr_q;
-  logic [11:0] awaddr_q;
-  logic [31:0] wdata_q;
-  logic [3:0]  wstrb_q;
-
-  logic        arready_q;
+  logic        wr_req;
+  logic        bvalid;
+  logic        bslverr;
+  logic [11:0] awaddr;
+  logic [31:0] wdata;
+  logic [3:0]  wstrb;
+  logic        arready;
   logic        rd_wait;
-  logic        rd_req_q;
-  logic        rvalid_q;
-  logic        rslverr_q;
-  logic [31:0] rdata_q;
-  logic [11:0] araddr_q;
+  logic        rd_req;
+  logic        rvalid;
+  logic        rslverr;
+  logic [31:0] rdata;
+  logic [11:0] araddr;
 
-  logic        aw_take;
-  logic        w_take;
   logic        aw_have;
   logic        w_have;
   logic        wr_issue;
   logic        wr_done;
   logic        b_answer;
-  logic        b_slverr;
-  logic        aw_held_next;
-  logic        w_held_next;
-  logic        wr_wait_next;
-  logic        bvalid_next;
-
-  logic        ar_take;
   logic        rd_done;
   logic        r_answer;
-  logic        rd_wait_next;
-  logic        rvalid_next;
 
-  // write channel
-  assign s_axi_awready = awready_q & mask_n;
-  assign s_axi_wready = wready_q & mask_n;
-  assign aw_take = s_axi_awvalid & s_axi_awready;
-  assign w_take = s_axi_wvalid & s_axi_wready;
-  assign aw_have = aw_held | aw_take;
-  assign w_have = w_held | w_take;
+  // write channel: the last edge's decisions applied to the state before it
+  assign aw_have = pre_aw_held | aw_take_q;
+  assign w_have = pre_w_held | w_take_q;
 
   // A write is refused when it was accepted in part or in full while the clk
   // side was in reset, or when it is pending as that reset is seen.
-  assign wr_issue = clk_rst_n & aw_have & w_have & ~refuse_q;
-  assign wr_done = wr_wait & (wr_ack_tgl == wr_req_q);
-  assign b_answer = (aw_have & w_have & ~wr_issue) | (wr_wait & ~clk_rst_n) | wr_done;
-  assign b_slverr = ~clk_rst_n | ~wr_done;
-  assign aw_held_next = aw_have & ~w_have;
-  assign w_held_next = w_have & ~aw_have;
-  assign wr_wait_next = wr_issue | (wr_wait & clk_rst_n & ~wr_done);
-  assign bvalid_next = (bvalid_q & ~s_axi_bready) | b_answer;
-
-  always_ff @(posedge aclk) begin
-    if (!rst_n) begin
-      awready_q <= 1'b0;
-      wready_q <= 1'b0;
-      aw_held <= 1'b0;
-      w_held <= 1'b0;
-      refuse_q <= 1'b0;
-      wr_wait <= 1'b0;
-      wr_req_q <= 1'b0;
-      bvalid_q <= 1'b0;
-      bslverr_q <= 1'b0;
-    end else begin
-      awready_q <= clk_rst_n & ~aw_held_next & ~wr_wait_next & ~bvalid_next;
-      wready_q <= clk_rst_n & ~w_held_next & ~wr_wait_next & ~bvalid_next;
-      aw_held <= aw_held_next;
-      w_held <= w_held_next;
-      refuse_q <= (refuse_q | ~clk_rst_n) & (aw_held_next | w_held_next);
-      wr_wait <= wr_wait_next;
-      wr_req_q <= clk_rst_n & (wr_req_q ^ wr_issue);
-      bvalid_q <= bvalid_next;
-      if (b_answer) begin
-        bslverr_q <= b_slverr;
-      end
-    end
-  end
-
-  always_ff @(posedge aclk) begin
-    if (aw_take) begin
-      awaddr_q <= s_axi_awaddr;
-    end
-    if (w_take) begin
-      wdata_q <= s_axi_wdata;
-      wstrb_q <= s_axi_wstrb;
-    end
-  end
+  assign wr_issue = clk_rst_n_q & aw_have & w_have & ~pre_refuse;
+  assign wr_done = pre_wr_wait & (wr_ack_q == pre_wr_req);
+  assign b_answer = (aw_have & w_have & ~wr_issue) | (pre_wr_wait & ~clk_rst_n_q) | wr_done;
+  assign aw_held = aw_have & ~w_have;
+  assign w_held = w_have & ~aw_have;
+  assign wr_wait = wr_issue | (pre_wr_wait & clk_rst_n_q & ~wr_done);
+  assign bvalid = (pre_bvalid & ~bready_q) | b_answer;
+  assign bslverr = b_answer ? (~clk_rst_n_q | ~wr_done) : pre_bslverr;
+  assign awready = clk_rst_n_q & ~aw_held & ~wr_wait & ~bvalid;
+  assign wready = clk_rst_n_q & ~w_held & ~wr_wait & ~bvalid;
+  assign refuse = (pre_refuse | ~clk_rst_n_q) & (aw_held | w_held);
+  assign wr_req = clk_rst_n_q & (pre_wr_req ^ wr_issue);
+  assign awaddr = aw_take_q ? awaddr_in_q : pre_awaddr;
+  assign wdata = w_take_q ? wdata_in_q : pre_wdata;
+  assign wstrb = w_take_q ? wstrb_in_q : pre_wstrb;
 
   // read channel
-  assign s_axi_arready = arready_q & mask_n;
-  assign ar_take = s_axi_arvalid & s_axi_arready;
-  assign rd_done = rd_wait & (rd_ack_tgl == rd_req_q);
-  assign r_answer = ((ar_take | rd_wait) & ~clk_rst_n) | rd_done;
-  assign rd_wait_next = clk_rst_n & (ar_take | (rd_wait & ~rd_done));
-  assign rvalid_next = (rvalid_q & ~s_axi_rready) | r_answer;
+  assign rd_done = pre_rd_wait & (rd_ack_q == pre_rd_req);
+  assign r_answer = ((ar_take_q | pre_rd_wait) & ~clk_rst_n_q) | rd_done;
+  assign rd_wait = clk_rst_n_q & (ar_take_q | (pre_rd_wait & ~rd_done));
+  assign rvalid = (pre_rvalid & ~rready_q) | r_answer;
+  assign rslverr = r_answer ? ~clk_rst_n_q : pre_rslverr;
+  assign rdata = r_answer ? (clk_rst_n_q ? rdata_in_q : 32'd0) : pre_rdata;
+  assign arready = clk_rst_n_q & ~rd_wait & ~rvalid;
+  assign rd_req = clk_rst_n_q & (pre_rd_req ^ ar_take_q);
+  assign araddr = ar_take_q ? araddr_in_q : pre_araddr;
+
+  // The mask reaches the port readies, and through them only the three take
+  // flops below.
+  assign s_axi_awready = awready & mask_n;
+  assign s_axi_wready = wready & mask_n;
+  assign s_axi_arready = arready & mask_n;
 
   always_ff @(posedge aclk) begin
     if (!rst_n) begin
-      arready_q <= 1'b0;
-      rd_wait <= 1'b0;
-      rd_req_q <= 1'b0;
-      rvalid_q <= 1'b0;
-      rslverr_q <= 1'b0;
-      rdata_q <= 32'd0;
+      pre_aw_held <= 1'b0;
+      pre_w_held <= 1'b0;
+      pre_refuse <= 1'b0;
+      pre_wr_wait <= 1'b0;
+      pre_wr_req <= 1'b0;
+      pre_bvalid <= 1'b0;
+      pre_bslverr <= 1'b0;
+      pre_rd_wait <= 1'b0;
+      pre_rd_req <= 1'b0;
+      pre_rvalid <= 1'b0;
+      pre_rslverr <= 1'b0;
+      pre_rdata <= 32'd0;
+      aw_take_q <= 1'b0;
+      w_take_q <= 1'b0;
+      ar_take_q <= 1'b0;
+      clk_rst_n_q <= 1'b0;
+      bready_q <= 1'b0;
+      rready_q <= 1'b0;
+      wr_ack_q <= 1'b0;
+      rd_ack_q <= 1'b0;
     end else begin
-      arready_q <= clk_rst_n & ~rd_wait_next & ~rvalid_next;
-      rd_wait <= rd_wait_next;
-      rd_req_q <= clk_rst_n & (rd_req_q ^ ar_take);
-      rvalid_q <= rvalid_next;
-      if (r_answer) begin
-        rslverr_q <= ~clk_rst_n;
-        rdata_q <= clk_rst_n ? rd_data : 32'd0;
-      end
+      pre_aw_held <= aw_held;
+      pre_w_held <= w_held;
+      pre_refuse <= refuse;
+      pre_wr_wait <= wr_wait;
+      pre_wr_req <= wr_req;
+      pre_bvalid <= bvalid;
+      pre_bslverr <= bslverr;
+      pre_rd_wait <= rd_wait;
+      pre_rd_req <= rd_req;
+      pre_rvalid <= rvalid;
+      pre_rslverr <= rslverr;
+      pre_rdata <= rdata;
+      aw_take_q <= s_axi_awvalid & s_axi_awready;
+      w_take_q <= s_axi_wvalid & s_axi_wready;
+      ar_take_q <= s_axi_arvalid & s_axi_arready;
+      clk_rst_n_q <= clk_rst_n;
+      bready_q <= s_axi_bready;
+      rready_q <= s_axi_rready;
+      wr_ack_q <= wr_ack_tgl;
+      rd_ack_q <= rd_ack_tgl;
     end
   end
 
+  // held addresses and data, and the port values of each open channel
   always_ff @(posedge aclk) begin
-    if (ar_take) begin
-      araddr_q <= s_axi_araddr;
+    pre_awaddr <= awaddr;
+    pre_wdata <= wdata;
+    pre_wstrb <= wstrb;
+    pre_araddr <= araddr;
+    if (awready) begin
+      awaddr_in_q <= s_axi_awaddr;
+    end
+    if (wready) begin
+      wdata_in_q <= s_axi_wdata;
+      wstrb_in_q <= s_axi_wstrb;
+    end
+    if (arready) begin
+      araddr_in_q <= s_axi_araddr;
+    end
+    if (rd_wait) begin
+      rdata_in_q <= rd_data;
     end
   end
 
-  assign s_axi_bvalid = bvalid_q;
-  assign s_axi_bresp = {bslverr_q, 1'b0};
-  assign s_axi_rvalid = rvalid_q;
-  assign s_axi_rresp = {rslverr_q, 1'b0};
-  assign s_axi_rdata = rdata_q;
-  assign wr_req_tgl = wr_req_q;
-  assign wr_addr = awaddr_q;
-  assign wr_data = wdata_q;
-  assign wr_strb = wstrb_q;
-  assign rd_req_tgl = rd_req_q;
-  assign rd_addr = araddr_q;
+  assign s_axi_bvalid = bvalid;
+  assign s_axi_bresp = {bslverr, 1'b0};
+  assign s_axi_rvalid = rvalid;
+  assign s_axi_rresp = {rslverr, 1'b0};
+  assign s_axi_rdata = rdata;
+  assign wr_req_tgl = wr_req;
+  assign wr_addr = awaddr;
+  assign wr_data = wdata;
+  assign wr_strb = wstrb;
+  assign rd_req_tgl = rd_req;
+  assign rd_addr = araddr;
 
   // one transfer per channel
-  assert property (@(posedge aclk) disable iff (!rst_n) !(b_answer & bvalid_q));
-  assert property (@(posedge aclk) disable iff (!rst_n) !(r_answer & rvalid_q));
+  assert property (@(posedge aclk) disable iff (!rst_n) !(b_answer & pre_bvalid));
+  assert property (@(posedge aclk) disable iff (!rst_n) !(r_answer & pre_rvalid));
   assert property (@(posedge aclk) disable iff (!rst_n) !(wr_wait & (aw_held | w_held)));
 
 endmodule

@@ -40,9 +40,12 @@ module mpie_capture (
   logic         fill_next;
   logic [1:0]   full_next;
 
-  // handshake
+  // handshake: the asynchronous reset mask goes to the port pin only, and
+  // the take is formed from the ready flop, so every flop sees one take at
+  // each edge. A beat taken while the mask is low is cleared by the clk
+  // reset that follows it.
   assign cap_ready = ready_q & mask_n;
-  assign take = cap_valid & cap_ready;
+  assign take = cap_valid & ready_q;
   assign keep = take & (cap_first | in_record);
   assign last_beat = in_record & (beat_count == 8'hff);
   assign complete = take & ~cap_first & last_beat;

@@ -50,7 +50,9 @@ module mpie_result_fifo (
 
   assign incoming = {push_last, push_delay, push_strength};
 
-  assign pop         = head_valid_q & mask_n & res_ready;
+  // The asynchronous reset mask goes to res_valid only; a pop while it is
+  // low is cleared by the clk reset that follows it.
+  assign pop         = head_valid_q & res_ready;
   assign full        = count_q[3];
   assign slots_empty = (count_q[3:1] == 3'd0);
   assign push_ready  = ~full;
