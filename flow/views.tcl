@@ -184,9 +184,32 @@ if {$view eq "sdc"} {
 set channel [open constraints/mpie_func.sdc]
 set sdc_text [read $channel]
 close $channel
-set view_sdc $view_dir/mpie_func_undriven_$corner.sdc
+set sdc_text [regsub -all -line {^set_driving_cell .*$} $sdc_text {}]
+
+# aclk as clk
+# write_timing_model relates arcs only to a clock on a port, and aclk is made
+# inside the block. The model's SDC therefore leaves aclk out, so that clk
+# reaches the aclk registers through the root gate, and the AXI ports and
+# axi_rst_n take their budgets on clk. Their arcs then count from the clk
+# pin, and the chip gives them aclk's two-cycle relation to clk.
+foreach {pattern replacement count} {
+  {create_generated_clock -name aclk [^\n]*\\\n[^\n]*} {} 1
+  {(?n)^set_clock_uncertainty .*\[get_clocks aclk\]$} {} 2
+  {(?n)^set aclk_outside \[at_mean_arrival aclk\]$} {} 1
+  {\{\*\}\$aclk_outside } "{*}\$clk_outside " 4
+  {-clock aclk } "-clock clk " 1
+} {
+  set found [regsub -all -- $pattern $sdc_text $replacement sdc_text]
+  if {$found != $count} {
+    error "views.tcl: the func SDC has $found lines matching '$pattern' for the model, not $count"
+  }
+}
+if {[regexp -line {^[^#]*aclk} $sdc_text line]} {
+  error "views.tcl: the model's SDC still names aclk: $line"
+}
+set view_sdc $view_dir/mpie_func_model_$corner.sdc
 set channel [open $view_sdc w]
-puts $channel [regsub -all -line {^set_driving_cell .*$} $sdc_text {}]
+puts $channel $sdc_text
 close $channel
 read_sdc $view_sdc
 file delete $view_sdc
