@@ -61,7 +61,7 @@
       "+test=repeat_extremes +seed=3",
       "+test=framing +seed=4",
       "+test=registers",
-      "+test=reset_sweep +seed=5",
+      "+test=reset_sweep,status_banks +seed=5",
       "+test=reset_traffic +seed=6",
       "+test=reset_solve +seed=7",
       "+test=idle",

@@ -577,6 +577,7 @@ module mpie_tb;
   longint stream_firsts = 0;
   longint beats_taken = 0;
   longint records_taken = 0;
+  longint last_beat_edge = -1;
   int     offer_kind = 0;
 
   task automatic push_record(int index);
@@ -645,7 +646,10 @@ module mpie_tb;
         beats_taken++;
         if (offer_kind == OFFER_QUEUE && feed.size() != 0) begin
           beat = feed.pop_front();
-          if (beat.last) records_taken++;
+          if (beat.last) begin
+            records_taken++;
+            last_beat_edge = cycle;
+          end
         end
         if (offer_kind == OFFER_STREAM && stream_firsts > 0) stream_firsts--;
       end
@@ -2778,6 +2782,170 @@ module mpie_tb;
              beats_taken);
   endtask
 
+  // STATUS around the end of a record's correlation
+  //
+  // With the sequencer idle, a record whose last beat is taken at edge B
+  // starts at B+2, and alignment reads its bank for PASSES passes of 512
+  // cycles, so the reads end near E = B+2+PASSES*512. One STATUS read takes
+  // three aclk cycles, so a record shows every third aclk edge of the window
+  // around E, and six records, three at each aclk phase, show every clk edge.
+  // Records alone and records with the next one waiting get six each.
+  localparam int STATUS_WINDOW  = 24;
+  localparam int STATUS_OFFSETS = 3;
+
+  bit status_covered [2][2*STATUS_WINDOW+1];
+
+  function automatic string from_finish(longint number, longint finish);
+    return $sformatf("E%s%0d", pick(number < finish, "-", "+"), number < finish ? finish - number : number - finish);
+  endfunction
+
+  function automatic string bank_names(logic [1:0] banks);
+    if (banks == 2'b01) return "bank A";
+    if (banks == 2'b10) return "bank B";
+    return "banks A and B";
+  endfunction
+
+  // one record alone, or the first of a block of two with the second waiting
+  task automatic status_record(bit waiting, bit shifted, int offset);
+    xfer_t       read_x;
+    longint      edges [$];
+    logic [31:0] values [$];
+    logic [31:0] value;
+    longint      taken_before;
+    longint      last_beat;
+    longint      finish;
+    longint      target;
+    longint      cleared;
+    longint      solved;
+    logic [1:0]  waiting_bank;
+    logic [1:0]  banks;
+    int          state;
+    int          records_done;
+    int          previous_records;
+    string       name;
+    string       at;
+
+    if (waiting) name = "STATUS with the next record waiting";
+    else name = "STATUS with one record";
+    if (shifted) name = {name, ", feed one cycle off aclk"};
+    else name = {name, ", feed on aclk"};
+    name = $sformatf("%s, first read at aclk edge %0d of the window", name, offset);
+
+    // from a clean reset
+    pulse_reset(1, 0);
+    reg_write(REG_AVERAGE, waiting);
+    reg_write(REG_ITER, 0);
+    reg_write(REG_THRESH, 0);
+    reg_write(REG_CTRL, 32'h1);
+
+    // feed at a chosen aclk phase
+    taken_before = records_taken;
+    align_aclk();
+    if (shifted) step();
+    push_record(0);
+    if (waiting) push_record(1);
+    target = cycle + 2000;
+    while (records_taken == taken_before && cycle < target) step();
+    last_beat = last_beat_edge;
+    finish = last_beat + 2 + PASSES * 512;
+
+    check_begin(name);
+    require(records_taken > taken_before, "the record was not taken");
+
+    // both records in, the first under correlation
+    while (cycle < last_beat + 300) step();
+    read_status(value);
+    expect32("STATUS state in correlation", value[1:0], STATE_CORRELATE);
+    waiting_bank = value[17:16];
+    if (waiting) begin
+      require(waiting_bank == 2'b01 || waiting_bank == 2'b10, $sformatf("no single bank full before the window, STATUS %h", value));
+    end
+    else expect32("STATUS banks full in correlation", waiting_bank, 0);
+
+    // back-to-back reads from an aclk edge near the start of the window
+    target = finish - STATUS_WINDOW + 2 * offset;
+    if (!is_aclk_edge(target)) target++;
+    while (cycle < target - 1) step();
+    while (cycle < finish + STATUS_WINDOW) begin
+      read_x = make_read(REG_STATUS);
+      axi_run(read_x);
+      if (!read_x.done || read_x.resp !== OKAY) report($sformatf("%s: STATUS read done %b response %0d", check_name, read_x.done, read_x.resp));
+      edges.push_back(read_x.addr_cycle);
+      values.push_back(read_x.rdata);
+    end
+    require(edges[0] == target, $sformatf("the first read was taken at edge %0d, not %0d", edges[0], target));
+
+    cleared = -1;
+    solved = -1;
+    previous_records = 0;
+    foreach (edges[i]) begin
+      if (edges[i] >= finish - STATUS_WINDOW && edges[i] <= finish + STATUS_WINDOW) begin
+        status_covered[waiting][edges[i] - finish + STATUS_WINDOW] = 1;
+      end
+      at = $sformatf("read taken at edge %0d (%s) gave %h", edges[i], from_finish(edges[i], finish), values[i]);
+      banks = values[i][17:16];
+      state = int'(values[i][1:0]);
+      records_done = int'(values[i][12:4]);
+
+      // a bank under correlation never reads full, a waiting one until it is taken
+      if ((banks & ~waiting_bank) != 0) begin
+        report($sformatf("%s: %s, %s reads full after its correlation began", check_name, at, bank_names(banks & ~waiting_bank)));
+      end
+      if (waiting_bank != 0) begin
+        if ((banks & waiting_bank) == 0 && cleared < 0) cleared = edges[i];
+        if ((banks & waiting_bank) != 0 && cleared >= 0) begin
+          report($sformatf("%s: %s, the waiting %s reads full again", check_name, at, bank_names(waiting_bank)));
+        end
+      end
+
+      // correlate until the last accumulate, then the solve of a one-record block
+      if (state == STATE_SOLVE && !waiting && edges[i] > finish) begin
+        if (solved < 0) solved = edges[i];
+      end else if (state != STATE_CORRELATE || solved >= 0) begin
+        report($sformatf("%s: %s, state %0d", check_name, at, state));
+      end
+
+      if (records_done < previous_records || records_done > 1 || (records_done != 0 && edges[i] <= finish)) begin
+        report($sformatf("%s: %s, records done %0d", check_name, at, records_done));
+      end
+      previous_records = records_done;
+      if (values[i][23:20] != 0) report($sformatf("%s: %s, result FIFO entries %0d", check_name, at, values[i][23:20]));
+    end
+    if (cleared >= 0 && cleared <= finish) begin
+      report($sformatf("%s: the waiting bank read free at edge %0d (%s), while the record before it was still read",
+                       check_name, cleared, from_finish(cleared, finish)));
+    end
+    check_end($sformatf("%0d reads from %s to %s%s%s", edges.size(), from_finish(edges[0], finish),
+                        from_finish(edges[edges.size() - 1], finish),
+                        cleared >= 0 ? {", waiting bank free from ", from_finish(cleared, finish)} : "",
+                        solved >= 0 ? {", solve from ", from_finish(solved, finish)} : ""));
+  endtask
+
+  task automatic test_status_banks();
+    int count;
+    load_case("workload");
+    ready_mode = READY_HIGH;
+    feed_gap_percent = 0;
+    feed_filler = 0;
+    foreach (status_covered[i, j]) status_covered[i][j] = 0;
+
+    for (int waiting = 0; waiting < 2; waiting++) begin
+      for (int shifted = 0; shifted < 2; shifted++) begin
+        for (int offset = 0; offset < STATUS_OFFSETS; offset++) status_record(waiting, shifted, offset);
+      end
+    end
+
+    // The last block is cut before its solve, whose result no case gives.
+    pulse_reset(1, 0);
+
+    check_begin("STATUS read at every clk edge of the window");
+    count = 0;
+    foreach (status_covered[i, j]) if (!status_covered[i][j]) count++;
+    require(count == 0, $sformatf("%0d edges from E-%0d to E+%0d not read, both kinds of record", count, STATUS_WINDOW,
+                                  STATUS_WINDOW));
+    check_end($sformatf("E-%0d to E+%0d", STATUS_WINDOW, STATUS_WINDOW));
+  endtask
+
   task automatic finish_run();
     for (int i = 0; i < MONITORS; i++) begin
       if (monitor_errors[i] == 0) $display("check %s: pass (%0d samples)", monitor_name[i], monitor_events[i]);
@@ -2821,6 +2989,7 @@ module mpie_tb;
       "idle":            return idle_window + 5000;
       "window_race":     return 3 * BLOCK_CYCLES;
       "reset_window":    return 3 * BLOCK_CYCLES;
+      "status_banks":    return 14 * BLOCK_CYCLES;
       default:           return 0;
     endcase
   endfunction
@@ -3033,6 +3202,18 @@ module mpie_tb;
     if (place >= 0) begin
       wait (turn == place);
       test_idle();
+      turn_over = 1;
+    end
+  end
+
+
+  initial begin : run_status_banks
+    int place;
+    wait (tests_ready);
+    place = test_place("status_banks");
+    if (place >= 0) begin
+      wait (turn == place);
+      test_status_banks();
       turn_over = 1;
     end
   end
