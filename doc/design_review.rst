@@ -10,7 +10,8 @@ change to 12 columns, from a script on the reference model that showed which
 faults of the 12-column alignment and accumulator the bench's 2,048-lag
 comparison sees (run function-2). That change had no review of the plan of
 its own. Rows W1 and W2 are faults of the register file (``mpie_regs``)
-found by reading the RTL after the freeze. Their runs failed on the frozen
+found by reading the RTL after the freeze, and W3 one of the sequencer found
+after the layout of both grades. Their runs failed on the frozen
 RTL and pass on the fixed one. Rows G1 to G4 come from the review of the
 plan for the 1.125 GHz speed grade, and are covered by flow runs and sign-off
 runs rather than by the testbench, which stays as it was for that grade. Test names are runs of the top-level
@@ -193,6 +194,16 @@ testbench (``+test=NAME``) unless a row says otherwise.
      - ``reset_window``. On the frozen RTL, with ``axi_rst_n`` falling 6 or
        7 edges ahead of a waiting read's answer, the dropped read still
        counted the index up
+   * - W3
+     - At the edge where alignment ends its reads of a bank, the sequencer
+       drops the bank's busy flag while capture still holds it full, so for
+       one cycle ``STATUS`` shows that bank as full and waiting.
+     - low
+     - The bank stays busy while its release is pending, until capture has
+       cleared its full flag.
+     - ``status_banks``. On the frozen RTL the read taken at E+2 showed
+       bank A full (``00010001``, ``00030001`` with the next record
+       waiting)
    * - G1
      - A 1.125 GHz build given the 1.0625 GHz constraints by mistake. The
        limits give clk at most 941.2 ps, so sign-off of ``mpie-1125``

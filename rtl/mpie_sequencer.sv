@@ -168,8 +168,10 @@ module mpie_sequencer #(
   end
 
   assign bank_release = release_q;
-  assign bank_busy[0] = reading & ~bank_q;
-  assign bank_busy[1] = reading & bank_q;
+  // A bank stays busy until capture has cleared its full flag, which happens
+  // at the edge after its release.
+  assign bank_busy[0] = (reading & ~bank_q) | release_q[0];
+  assign bank_busy[1] = (reading & bank_q) | release_q[1];
   assign align_start = align_start_q;
   assign align_bank = bank_q;
   assign first_record = first_q;
