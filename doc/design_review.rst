@@ -33,7 +33,10 @@ testbench (``+test=NAME``) unless a row says otherwise.
      - high
      - Every root gate's enable is held on while the synchronized reset is
        asserted (``mpie_root_gate``).
-     - ``reset_traffic`` and the four-state reset simulation
+     - ``reset_traffic`` and the four-state reset simulation. Neither
+       starts from a state in which the gated units hold work while the
+       sequencer is idle, so neither sees the fault come back at
+       ``u_cg_corr`` (mutant 13 of run function-2 survives both)
    * - R2
      - A block ends with results in the FIFO and ``res_ready`` low. The idle
        solver gate closes and the FIFO can no longer pop. An idle window read

@@ -106,12 +106,13 @@ M6 ties                           0.288 um wide across the core (x 2.160 to 207.
 track length taken by the grid    9.2% of M6, 22.7% of M7
 ================================  ======================================================
 
-The block's limit for static drop is 2.5% on each rail, computed inside the
-block with ideal supplies at the chip's landing points on its M7 pins and the
-workload's power at TT. The drop rests on the specification's SRAM power (7 mW
-for each 256x128 macro and 4 mW for each 256x64) and on a typical-only SRAM
-model, so it is an estimate. The chip grid's own drop up to the landing
-points adds to it.
+The specification allows 2.5% of static drop on each rail, and the chip
+grid's drop up to the landing points adds to the block's. Sign-off computes
+the block's drop inside the block, with ideal supplies at the chip's landing
+points on its M7 pins and the workload's power at TT, and holds it to 2.5%.
+The drop rests on the specification's SRAM power (7 mW for each 256x128 macro
+and 4 mW for each 256x64) and on a typical-only SRAM model, so it is an
+estimate.
 
 Supply landing
 ~~~~~~~~~~~~~~
@@ -147,7 +148,15 @@ On the final layouts of the two grades, fed every 50 um, sign-off read
 1.57% on VDD and 1.70% on VSS for ``mpie-1125`` (run ``signoff-13``). In
 both grades the worst VSS spot is at the top of the SRAM row beside
 ``u_rec_err_b0``'s clock buffer, and the worst VDD spot beside
-``u_rec_err_a1``'s.
+``u_rec_err_a1``'s. The block takes these shares of the 2.5%, and the chip
+grid's own drop up to the landing points must fit in the rest:
+
+=====  ==================  ==================
+Rail   ``mpie-1062``       ``mpie-1125``
+=====  ==================  ==================
+VDD    1.12% (7.8 mV)      0.93% (6.5 mV)
+VSS    0.44% (3.1 mV)      0.80% (5.6 mV)
+=====  ==================  ==================
 
 Clocks
 ------
@@ -199,6 +208,14 @@ order with the other, or both together. Each must stay low for at least 16
 and the deepest pipeline that a reset clears. The handshake outputs during
 each reset and the handling of a transfer in flight are given in the
 interface specification, Resets.
+
+Each reset's mask clears at once when the reset asserts, so ``cap_ready`` and
+``res_valid`` fall with ``rst_n``, and ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` with ``axi_rst_n``, asynchronously and at any point of the
+neighbour's cycle. A neighbour that keeps running through the block's reset
+must allow for that fall. The timing models do not show it, because they
+time these outputs from ``clk`` alone and give them no arc from either
+reset.
 
 ``test_mode`` bypasses both synchronizers. The SDC bounds each reset input to
 one ``clk`` period from the pin to its synchronizer and gives it no hold
@@ -297,24 +314,38 @@ File                   Contents
 =====================  ==============================================================
 
 Each model is written in a session with only its corner loaded, from the
-func SDC without its driving cells. All three read the same SPEF, which the
-final extraction wrote with the kit's one set of RC rules (trimmed to seven
-metals), so the ss and ff models differ from the tt model in their cells
-only, not in their wires. The SRAM view is typical at all three corners, and
-``write_timing_model`` leaves out the SDC's derates (5% on cells and nets and
-10% on the SRAMs). The chip must therefore apply its derates to the models,
-and all their figures are estimates.
+func SDC without its driving cells and without aclk. All three read the same
+SPEF, which the final extraction wrote with the kit's one set of RC rules
+(trimmed to seven metals), so the ss and ff models differ from the tt model
+in their cells only, not in their wires. The SRAM view is typical at all
+three corners, and ``write_timing_model`` leaves out the SDC's derates (5% on
+cells and nets and 10% on the SRAMs). The chip must therefore apply its
+derates to the models, and all their figures are estimates.
 
 A model holds setup and hold arcs from ``clk`` to the inputs, clock-to-output
 tables on the outputs, the pin capacitances and the insertion delay of
-``clk``. VDD and VSS are pg_pins. The AXI ports carry no arcs, because aclk
-is generated inside the block and the model can relate arcs only to a clock on
-a port. For the same reason a scan port gets no arcs where its chain starts or
-ends on an aclk flop. Chains are stitched by placement, so the ports differ
-by grade: in ``mpie-1062`` (route-12) the inputs of chains 3 to 6 and the
-outputs of chains 3, 5 and 6, in ``mpie-1125`` (route-13) the inputs of
-chains 3, 4 and 6 and the outputs of chains 3 to 6. These ports are
-integrated from their budgets above.
+``clk``. VDD and VSS are pg_pins. ``write_timing_model`` relates arcs only to
+a clock on a port, and aclk is made inside the block, so the model session
+leaves aclk out. ``clk`` then reaches the aclk registers through the root
+gate, and the AXI ports, ``axi_rst_n`` and the scan ports of chains that
+start or end on an aclk flop get arcs on ``clk`` like every other port. The
+registers behind them take only the aclk edges, every second ``clk`` edge, so
+the chip must time these arcs with aclk's two-cycle relation to ``clk``.
+Between its AXI master's aclk registers and the block's ``clk`` pin it sets a
+multicycle of two ``clk`` cycles for setup and one for hold, counted in
+capture cycles for the inputs and in launch cycles for the outputs::
+
+    set_multicycle_path 2 -setup -end -from [get_clocks aclk] -to [get_pins mpie_*/s_axi_*]
+    set_multicycle_path 1 -hold  -end -from [get_clocks aclk] -to [get_pins mpie_*/s_axi_*]
+    set_multicycle_path 2 -setup -start -through [get_pins mpie_*/s_axi_*] -to [get_clocks aclk]
+    set_multicycle_path 1 -hold  -start -through [get_pins mpie_*/s_axi_*] -to [get_clocks aclk]
+
+The names are the chip's (its aclk and its instances of ``mpie``). The pins
+without arcs are ``scan_en`` and ``test_mode``, which are constant in func
+mode, the AXI address and data bits that reach no register
+(``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:24]``,
+``s_axi_wstrb[3]``), and ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are
+tied low.
 
 Power
 -----

@@ -29,11 +29,13 @@ Port                  Dir    Width  Meaning
 ====================  =====  =====  ===================================================
 
 A record is exactly 256 beats, sample 32b+i being sample i of beat b. The
-block holds two records. ``cap_ready`` is low while no bank can take a beat,
-and falls in the cycle after the beat that completes the last free bank. A
-beat taken before the first ``cap_first``, or after a complete record and
-before the next ``cap_first``, is dropped. A ``cap_first`` beat in the middle
-of a record restarts that record and adds one to ``FRAMING``.
+block holds two records, in banks A and B. Bank A takes the first record
+after ``rst_n``, and the banks then alternate. ``cap_ready`` is low while no
+bank can take a beat, and falls in the cycle after the beat that completes
+the last free bank. A beat taken before the first ``cap_first``, or after a
+complete record and before the next ``cap_first``, is dropped. A
+``cap_first`` beat in the middle of a record restarts that record and adds
+one to ``FRAMING``.
 
 Result (east edge)
 ~~~~~~~~~~~~~~~~~~
@@ -48,9 +50,11 @@ Port                  Dir    Width  Meaning
 ``res_last``          out    1      the last result of a block
 ====================  =====  =====  ===================================================
 
-Results come out in the order in which they are found. Every block ends with
-exactly one result that has ``res_last`` set. A block that finds no lag above
-the threshold sends one result with delay 0, strength 0 and ``res_last`` set.
+Results come out in the order in which they are found. ``res_valid`` and the
+result stay steady until the result is taken or ``rst_n`` asserts. Every block
+ends with exactly one result that has ``res_last`` set. A block that finds no
+lag above the threshold sends one result with delay 0, strength 0 and
+``res_last`` set.
 A block can carry the same delay more than once (see the plan, greedy solver),
 and the canceller adds the strengths of equal delays. While ``res_ready`` is
 high the results of one block leave at most 276 cycles apart. ``res_ready``
@@ -141,22 +145,34 @@ least 16 clk cycles with ``axi_clk_en`` toggling. Either may be asserted alone,
 in any cycle, or both together. The rules below are those of func mode, with
 ``test_mode`` low.
 
-- While ``rst_n`` is low, ``cap_ready`` and ``res_valid`` are low. After its
-  release every register holds its reset value, the sequencer is idle, both
-  record banks are free and the result FIFO is empty. Every entry of the
-  result history reads as zero until a result fills it, which the
-  testbench's reset_traffic and reset_solve runs check after a reset with
-  results in the history. The lag and R sums are not cleared and read as
-  whatever the last block left. What the AXI slave does around ``rst_n`` is
-  given below.
+- While ``rst_n`` is low, ``cap_ready`` and ``res_valid`` are low. They
+  fall at once, and whatever capture and the result FIFO still do with
+  ``cap_valid`` and ``res_ready`` after the fall is undone when the clk
+  domain enters reset. ``cap_ready`` rises
+  just after the third clk edge at which ``rst_n`` is high, where the clk
+  domain leaves reset. Then every register holds its reset value, the
+  sequencer is idle, both record banks are free and the result FIFO is
+  empty. Every entry of the result history reads as zero until a result
+  fills it, which the testbench's reset_traffic and reset_solve runs check
+  after a reset with results in the history. The lag and R sums are not
+  cleared and read as whatever the last block left. What the AXI slave does
+  around ``rst_n`` is given below.
 - While ``axi_rst_n`` is low, ``s_axi_awready``, ``s_axi_wready`` and
-  ``s_axi_arready`` are low, so no transfer is taken. The slave returns to
+  ``s_axi_arready`` are low, so no transfer is taken. They fall at once. If
+  ``axi_rst_n`` falls inside the setup window of an aclk edge, each channel
+  counts the fall at that edge or at the next, as one decision, so a
+  transfer offered at that edge is taken whole, with its own address and
+  data, or not at all. The slave returns to
   idle at the third aclk edge at which ``axi_rst_n`` is low, and ``bvalid``
   and ``rvalid`` fall there if they are still high. A write whose address and
   data were both taken before ``axi_rst_n`` fell is written. Its answer, and
   that of a read taken before the fall, rises as normal and can be taken up to
-  that third edge. A write with only one half taken is dropped, and so is a
-  window read that still waits for the lag SRAMs. Capture, correlation, the
+  that third edge. A lag read that still waits is the exception. It is
+  answered, and counts the index up, only if its ``rvalid`` rises by the
+  second aclk edge at which ``axi_rst_n`` is low, and is dropped otherwise. A
+  write with only one half taken is dropped. After the release the readies
+  rise just after the third aclk edge at which ``axi_rst_n`` is high, unless
+  the clk domain is still in reset (see below). Capture, correlation, the
   solver and the result port carry on.
 - After either reset ends, the first access that the readies allow completes
   normally.
@@ -187,9 +203,13 @@ by one.
 - A write of which only the address or only the data has been taken by R
   keeps that half. It takes the other half after the reset ends and is then
   answered with SLVERR without writing.
-- After the release, the clk domain leaves reset at the third clk edge at
-  which ``rst_n`` is high. The readies rise just after the first aclk edge at
-  or after that edge.
+- A transfer taken at R, and a write refused after the reset, are answered
+  at the aclk edge that takes them (for the write, its later half).
+- After the release, the readies of a channel with no answer waiting rise
+  just after the first aclk edge at or after the edge at which the clk
+  domain leaves reset. A channel whose answer still waits for the master
+  (``bready`` or ``rready`` held low across the reset) keeps its readies low
+  until that answer is taken, as one write and one read at a time requires.
 
 The testbench checks looser bounds. Its monitor in every run fails an address
 or data taken after edge 5 while ``rst_n`` is low. The reset_sweep and
@@ -214,10 +234,14 @@ Offset   Name          Access  Fields
                                stores 8
 0x00C    ``ITER``      RW      [2:0] iterations minus one [7]
 0x010    ``THRESH``    RW      [23:0] threshold [0], in units of one record's C
-0x014    ``STATUS``    RO      [1:0] state (0 idle, 1 correlate, 2 solve, 3 held),
-                               [12:4] records done in the current block,
+0x014    ``STATUS``    RO      [1:0] state (0 idle, 1 correlate, 2 solve, 3 held), correlate
+                               from a block's start to its last accumulate, also while waiting
+                               for a record,
+                               [12:4] records done in the current block, or while idle in the
+                               last one,
                                [17:16] bank full and not yet under correlation (bit 16 bank A),
-                               [23:20] result FIFO entries
+                               [23:20] result FIFO entries, counting the result at the result
+                               port (8 when full)
 0x018    ``FRAMING``   RW      [15:0] framing errors [0], saturating, cleared by any write
                                whatever its data and ``wstrb``
 0x01C    ``BLOCKS``    RO      [31:0] blocks finished since reset [0], wrapping
@@ -231,6 +255,20 @@ Clearing it lets the block in progress finish. ``CTRL.hold`` stops the
 sequencer after the last accumulate of a block, before the solve, and the
 solve starts when it is cleared.
 
+The edges at which ``STATUS`` and ``BLOCKS`` change follow from the capture
+port. Let B be the clk edge that takes a record's last beat. The bit of its
+bank in ``STATUS`` [17:16] sets at edge B+1. The record's correlation starts
+at edge S, where the bit clears, and the bit stays clear until the bank holds
+a new record. With the sequencer idle and ``CTRL.run`` set, S is B+2. Within a block, S is
+the later of B+2 and the edge after the previous record's last accumulate.
+For the first record of a block that waits for a solve to end, S is the later
+of B+2 and the edge after the state returns to idle. The record's last
+accumulate ends at edge S + (P+1) * 512 + 12, with P+1 as read from ``INFO``.
+Records done counts at that edge. After a block's last record the state
+moves there to solve, or to held if ``CTRL.hold`` is set just before that
+edge. ``BLOCKS`` counts a block, and the state returns to idle, at the clk
+edge after the block's last result enters the result FIFO.
+
 The testbench's framing run clears ``FRAMING`` only with all four ``wstrb``
 bits high, so the clear with strobe bits low is not checked.
 
@@ -242,7 +280,10 @@ Window
 - 0, lag sums: the working value of lag ``index`` (0 to 2047), as a 32-bit
   two's complement number. Within a block this is the running sum, after a
   solve the residual. The read waits for a cycle in which neither the
-  accumulator nor the solver uses the lag SRAMs, at most 276 clk cycles.
+  accumulator nor the solver uses the lag SRAMs, which begins at most 276 clk
+  cycles after the aclk edge that takes the read. ``rvalid`` rises at most
+  four clk cycles after that cycle begins, so at most 280 clk cycles after
+  the take.
 - 1, R sums: R[index] for index 0 to 8, and zero above.
 - 2, result history: entry ``index`` (0 to 7, zero above), entry 0 being the
   newest result pushed into the result FIFO. An entry reads as
@@ -258,12 +299,14 @@ Where requests meet
 
 A register access reaches the register file at the clk edge after the aclk
 edge at which the slave takes it (for a write, its later half). A write
-changes its register at that clk edge. A read returns the register as it
-stands just after the aclk edge that took it, so it sees every change made at
-that edge or before and none made later. A lag window read is the one
-exception, because it takes its word when the lag SRAMs are free. The units
-change their state at clk edges as well, and the outcome of each case below
-follows from the edges at which the two requests act.
+changes its register at that clk edge. Its answer rises at the next aclk
+edge, except for a lag read and for the cases around ``rst_n`` in Resets. A
+read returns the register as it stands just after the aclk edge that took
+it, so it sees every change made at that edge or before and none made later.
+A lag window read is the one exception, because it takes its word when the
+lag SRAMs are free. The units change their state at clk edges as well, and
+the outcome of each case below follows from the edges at which the two
+requests act.
 
 ============================================  ================================================================
 Case                                          Outcome
@@ -297,18 +340,23 @@ configuration written during a block          A block uses the ``AVERAGE``, ``IT
                                               taken later does not stop it. Not checked by the testbench.
 ``CTRL.hold`` set during a solve              The solve runs to its end and its results leave as normal. The
                                               sequencer reads ``CTRL.hold`` only at the clk edge at which the
-                                              last accumulate of a block ends, as it stands just before that
-                                              edge, and while held. So the hold stops the next block before its
-                                              solve. Not checked by the testbench.
+                                              last accumulate of a block ends (see Register map for where it
+                                              lies), as it stands just before that edge, and while held. So
+                                              the hold stops the next block before its solve. Not checked by
+                                              the testbench.
 ``CTRL.hold`` cleared while held              The solve starts at the clk edge after the write acts, so a
                                               ``STATUS`` read taken after the write's answer shows solve.
                                               Checked by the testbench's reflections run.
-``FRAMING`` cleared at a framing error        The clear wins and the count is zero.
+``FRAMING`` cleared at a framing error        A restart beat taken at clk edge X counts at edge X+1. A clear
+                                              that acts at that edge wins, and the count is zero.
 ``STATUS`` or ``BLOCKS`` read as it changes   Every field of the read comes from the one clk cycle just after
                                               the aclk edge that takes the read address. A change made at that
                                               edge shows, and one made at the next clk edge shows only in a
-                                              later read. The testbench polls both registers but does not check
-                                              the edge at which a change shows.
+                                              later read. The edges of each change are given under Register
+                                              map. The testbench's status_banks run checks the bank bits, the
+                                              state and records done at every clk edge from 24 before to 24
+                                              after the end of alignment's reads of a record. Other changes
+                                              are polled but their edges are not checked.
 history read as a result enters the FIFO      A result that enters the result FIFO at the aclk edge that takes
                                               the read address, or earlier, is in the history that the read
                                               sees. One that enters at the next clk edge is not, and every

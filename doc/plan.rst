@@ -182,6 +182,9 @@ solver
 3. writes the words back and starts the next sweep,
 4. computes the strength with the serial divider while the next sweep runs.
 
+The last iteration writes its words back as well, so the residual that the
+window reads after a solve has every found lag applied.
+
 Between the last read of one sweep and the first read of the next the solver
 spends at most 20 cycles: 6 for the read, magnitude, tree and final compare, 4
 for the re-read, 6 for the products and 3 for the write-back, with one spare.
@@ -268,6 +271,22 @@ every flop of its domain, because ASAP7's scan flops have no asynchronous reset.
 The other domain reads it as an ordinary synchronous signal, so no reset
 assertion reaches a flop of the other domain asynchronously. ``test_mode``
 bypasses both outputs to the raw reset port.
+
+Because the mask falls at any point of a cycle, no take term may use the
+masked port signal where several flops sample it, or one edge could give
+them different decisions. Capture takes on ``cap_valid`` and its ready flop,
+and the result FIFO pops on ``res_ready`` and its head-valid flop, so both
+still act while the port is masked, and the clk reset clears what they did
+two edges later. The AXI slave takes through the masked readies, because a
+transfer must not be taken while ``axi_rst_n`` is low, but samples each
+channel's take in one flop (``aw_take_q``, ``w_take_q``, ``ar_take_q``). It
+keeps its state as it stood before the last aclk edge and forms the state
+after it, which drives the ports and the register file, from flops alone, so
+a transfer is taken whole, with its own address and data, or not at all.
+The address and data registers load from the port at every edge at which
+their channel is open. ``scripts/mask_reach.py`` holds the RTL to this: a
+mask may reach its handshake outputs, and through each of them one flop
+bit.
 
 What each reset does alone:
 
@@ -801,10 +820,11 @@ rip out the stacks that only partly land on the macro pins.
 Strap pitch
 ^^^^^^^^^^^
 
-The block's limit is 2.5% static drop on each rail. The grid is designed for
-half of it (8.75 mV of 0.7 V), which leaves room for a placement and tree
-that draw more than route-3's. The resistances come from the derived stack
-(its RC settings, which the sign-off drop analysis also uses):
+The specification allows 2.5% static drop on each rail (17.5 mV of 0.7 V),
+shared between the block and the chip grid, whose drops add. The strap pitch
+is set for half of it (8.75 mV) along an M1 rail and through its stacks. The
+resistances come from the derived stack (its RC settings, which the sign-off
+drop analysis also uses):
 
 =========  ==============================================
 Layer      Resistance
@@ -845,11 +865,14 @@ A 256x128 draws 14.3 mA from 109 VDD stripes, each crossed by four VDD straps,
 so each of its 436 stacks (23 ohm with one cut on V5 and V6) carries 33 uA and
 drops 0.75 mV. A 256x64 draws 10 mA through 220 stacks, 1.04 mV each.
 
-In the sign-off model the chip grid feeds every M7 strap along its whole
-length, so the drop along M7 is left to the chip grid's half. The M6 ties then
-carry almost nothing (at most 3 uA on route-3's workload). They tie the M7
-straps of a net together for a chip grid that lands on fewer of them, one VDD
-and one VSS tie every 10.8 um.
+The chip grid lands on every M7 strap at least every 50 um, and sign-off
+feeds the straps at those points, so the block's figure includes the drop
+along M7. The block takes 2.06% of the 2.5% on VSS at 1.0625 GHz and 1.70% at
+1.125 GHz, and leaves the rest to the chip grid up to its landing points (see
+the integration notes, Supply landing). The M6 ties join the M7 straps of a
+net for a chip grid that lands on fewer of them, one VDD and one VSS tie
+every 10.8 um. With every strap fed along its whole length they carried at
+most 3 uA on route-3's workload.
 
 M6 ties
 ^^^^^^^
@@ -909,10 +932,10 @@ straps at a 2.2 um pitch (56% of M7).
 Static drop
 ^^^^^^^^^^^
 
-The drop was computed with OpenROAD's analyze_power_grid, fed as the ir check
-feeds it (every M7 pin a source along its length, the resistances above),
-before the ir check could run on a routed layout of this grid. The SRAM power
-rests on the typical-only Liberty, so every figure here is an estimate.
+The drop was computed with OpenROAD's analyze_power_grid, fed along the whole
+length of every M7 pin (the resistances above), before the ir check could run
+on a routed layout of this grid. The SRAM power rests on the typical-only
+Liberty, so every figure here is an estimate.
 
 ================================  =============  ====================  ====================
 Case                              Grid           VDD                   VSS
@@ -935,10 +958,10 @@ switching of each ideal clock net on its root gate, and the two root gates
 above 27 uW (route-3's largest cell) were capped at that figure. The worst SRAM
 pin drops 1.9 mV on either net.
 
-On route-4's final layout sign-off read 0.70% on VDD (4.89 mV) and 0.74% on
-VSS (5.16 mV) (run ``signoff-4``). Its DRC deck found 87 V1.S.3 markers,
-where a signal V1 meets the V1 of a rail stack at a strap crossing, on 76 of
-the die's 378 windows. The technology LEF has no corner rule for V1, so the
+On route-4's final layout, fed along the whole straps, sign-off read 0.70% on
+VDD (4.89 mV) and 0.74% on VSS (5.16 mV) (run ``signoff-4``). Its DRC deck
+found 87 V1.S.3 markers, where a signal V1 meets the V1 of a rail stack at a
+strap crossing, on 76 of the die's 378 windows. The technology LEF has no corner rule for V1, so the
 router does not see them.
 
 Not checked: current density in the single V5 and V6 cuts of the stacks (up

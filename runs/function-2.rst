@@ -37,19 +37,27 @@ before its reset acts. Both mutants are now caught, in the final run by
     %Error: fakeram_256x64.v:52: Assertion failed in mpie_tb.dut.u_rec_sym_b.u_macro: address 1 read in 61 cycles running
     %Error: fakeram_256x128.v:52: Assertion failed in mpie_tb.dut.u_rec_err_b1.u_macro: address 1 read in 61 cycles running
 
-Three remain, and no test at the ports or SRAM pins can catch them:
+Three remain. No test at the ports or SRAM pins can catch 102 or 109, and
+13 shows at the ports only from a start state that the bench never uses:
 
-- 13, the reset term of ``u_cg_corr``'s enable inverted. The gate is then
-  open whenever the block is out of reset, so alignment and the array are
-  clocked at idle. In reset the gate follows the enable instead, and the
-  units still come out in their reset state from the zero or all-ones start
-  and after a reset in mid-record, because ``in_flight`` or alignment's own
-  ``busy`` keeps the gate open for the first reset edges. At idle they read
-  and send nothing, so only the clock power differs. The idle scenario below
-  measures that, but on a netlist, and mutants run on the RTL. Watching the
-  gated clock from the bench would reach inside the design, which the
-  ``design`` group fails (``bench/inside``), and the gated clock drives no
-  SRAM pin.
+- 13, the reset term of ``u_cg_corr``'s enable inverted, which is the fault
+  of design review row R1 for alignment and the array. Out of reset the gate
+  is then open all the time, so the two units are clocked at idle, which
+  changes only clock power. The idle scenario below measures that, but on a
+  netlist, and mutants run on the RTL. In reset the gate follows the enable
+  instead, and the units get their synchronous reset only while
+  ``in_flight`` or alignment's ``busy`` holds it open. That is so from the
+  bench's start states and after a reset in mid-record, but not from every
+  state. Take a start state in which ``busy`` and ``in_flight`` are low and
+  the array's ``hold_valid`` and ``hold_autocorr`` are set. With both resets
+  held for 16 cycles and ``axi_clk_en`` toggling, the gate stays closed
+  through the reset, and the unreset hold register drives an autocorrelation
+  accumulate after the release. ``STATUS`` then reads one record done with
+  the sequencer idle, and the sequencer's assertion that a record is done
+  only while one is in flight fails. The RTL as built reads zero. A scratch
+  simulation of both (not kept) showed this. The bench starts from no such
+  state, so it cannot see a return of R1. An earlier version of this record
+  said that only the clock power differs, which was wrong.
 - 102, alignment's ``busy`` falling after the first pass. ``busy`` feeds only
   the correlator's gate enable, ORed with the sequencer's ``in_flight``, which
   rises before ``busy`` and falls after it. A scratch copy of the RTL with

@@ -1,5 +1,5 @@
 function-3: the register file's window index, W1 and W2
-======================================================
+=======================================================
 
 Design review rows W1 and W2 are two faults of ``mpie_regs`` found by
 reading it after the freeze. Two bench scenarios were written for them
@@ -60,9 +60,14 @@ mutants, control                  18 of 20                     19 of 20
 The mutants are drawn again for each RTL, so the survivors are numbered
 afresh. Two survive:
 
-- 13, the reset term of ``u_cg_corr``'s enable inverted, function-2's 13:
-  the gate is then open whenever the block is out of reset, which changes
-  only clock power at idle (the reasoning is in function-2).
+- 13, the reset term of ``u_cg_corr``'s enable inverted, function-2's 13
+  and a return of design review row R1. Out of reset it changes only clock
+  power at idle. From a start state with the array's hold register set while
+  alignment and the sequencer are idle, the gate stays closed through a
+  reset and ``STATUS`` shows a record done with the sequencer idle (the case
+  is in function-2). The bench starts from no such state, so it cannot see
+  the mutant. An earlier version of this record gave clock power as the
+  only difference, which was wrong.
 - 103, ``u_align.s_autocorr`` stuck at 1 in the term that clears
   alignment's ``busy``, so ``busy`` falls at the end of the first pass. It is
   the same fault class as function-2's 102: ``busy`` feeds only the

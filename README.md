@@ -195,8 +195,15 @@ Open:
   has one, so the stage runs; the guard was left out to keep the flow of
   route-12 and route-13 unchanged for the release, and is still out at
   `v1.1`.
-- Two mutant survivors whose change shows neither at the ports nor at the
-  SRAM pins (`runs/function-3.rst`).
+- Two mutant survivors (run function-3). Mutant 103 ends alignment's
+  `busy` after the first pass and changes no gate enable, because the
+  sequencer's `in_flight` covers `busy`. Mutant 13 inverts the reset term of
+  `u_cg_corr`'s enable, which brings back design review row R1 for
+  alignment and the array. From a start state with the array's hold
+  register set while alignment and the sequencer are idle, the gate stays
+  closed through a reset, and `STATUS` then shows a record done with the
+  sequencer idle. The bench starts from no such state, so it cannot see a
+  return of R1.
 - Sign-off's rtl check proves 7,023 of the 7,030 register next states of
   the synthesis netlist equal to the RTL; the other 7, bit 27 (the delay's
   top bit) of the result queue's slots `u_solver.u_fifo.slot_q[0..6]`, rest
