@@ -2946,6 +2946,126 @@ module mpie_tb;
     check_end($sformatf("E-%0d to E+%0d", STATUS_WINDOW, STATUS_WINDOW));
   endtask
 
+  // writes against the clk domain's entry into reset
+  //
+  // Edge n counts from edge 1, the first edge at which rst_n is low, and the
+  // slave sees the reset at R, the first aclk edge at or after edge 3. A half
+  // is taken on an aclk edge only, so R is edge 3 for a later half offered at
+  // an odd edge and edge 4 for one at an even edge.
+  localparam int WRITE_SPAN    = 4;
+  localparam int WRITE_LEAD    = 3;
+  localparam int ANSWER_CYCLES = 8;
+
+  function automatic string order_name(int order);
+    if (order == 0) return "address and data together";
+    if (order == 1) return "address first";
+    return "data first";
+  endfunction
+
+  task automatic reset_write_trial(int offset, int order, bit second, inout string outcomes);
+    xfer_t       x;
+    logic [31:0] value;
+    logic [31:0] thresh_value;
+    logic [1:0]  want;
+    longint      planned;
+    longint      early;
+    longint      fall;
+    longint      seen;
+    longint      first;
+    longint      later;
+    string       what;
+
+    // The slave passes a write to clk as a toggle that both resets clear, so
+    // the first write after them raises the toggle and the second lowers it.
+    pulse_reset(1, 1);
+    expect_read("THRESH read first after the resets", REG_THRESH, 0);
+    if (second) reg_write(REG_ITER, random32() % 7);
+    thresh_value = (random32() & 32'hFF_FFFE) | 1;
+
+    // later half offered for edge planned, an earlier half two aclk edges ahead
+    align_aclk();
+    planned = cycle + 1 + 2 * WRITE_LEAD;
+    early = order == 0 ? planned : planned - 4;
+    x = make_write(REG_THRESH, thresh_value);
+    x.addr_wait = order == 1 ? WRITE_LEAD - 2 : WRITE_LEAD;
+    x.data_wait = order == 2 ? WRITE_LEAD - 2 : WRITE_LEAD;
+    fork
+      axi_run(x);
+      begin
+        wait_cycles(planned - offset - 3 - cycle);
+        pulse_reset(1, 0);
+      end
+    join
+
+    fall = clk_fall_cycle;
+    seen = is_aclk_edge(fall + 3) ? fall + 3 : fall + 4;
+    what = $sformatf("%s: later half offered at edge %0d (R is edge %0d)", check_name, planned - fall, seen - fall);
+    if (!x.done) begin
+      report($sformatf("%s: no answer", what));
+      outcomes = {outcomes, " -"};
+      return;
+    end
+    first = x.addr_cycle < x.data_cycle ? x.addr_cycle : x.data_cycle;
+    later = x.addr_cycle > x.data_cycle ? x.addr_cycle : x.data_cycle;
+
+    // placement
+    if (planned <= seen && later != planned) report($sformatf("%s: later half taken at edge %0d", what, later - fall));
+    if (early <= seen && first != early) report($sformatf("%s: first half taken at edge %0d", what, first - fall));
+    if ((first > seen && first <= clk_rise_cycle) || (later > seen && later <= clk_rise_cycle)) begin
+      report($sformatf("%s: a half taken at edge %0d or %0d, before the release after edge %0d", what, first - fall,
+                       later - fall, clk_rise_cycle - fall));
+    end
+
+    // answer
+    if (later <= fall) want = OKAY;
+    else if (later <= seen) want = SLVERR;
+    else if (first <= clk_rise_cycle) want = SLVERR;
+    else want = OKAY;
+    if (x.resp !== want) report($sformatf("%s: response %0d, expected %0d", what, x.resp, want));
+    if (x.resp_cycle - later > ANSWER_CYCLES) begin
+      report($sformatf("%s: answered at edge %0d, %0d cycles after the later half", what, x.resp_cycle - fall,
+                       x.resp_cycle - later));
+    end
+
+    // bready is high throughout, so the answer is taken at the aclk edge after bvalid rises
+    if (later <= fall && x.resp_cycle - 2 > fall + 2) begin
+      report($sformatf("%s: bvalid rose at edge %0d, after edge 2", what, x.resp_cycle - 2 - fall));
+    end
+
+    // only a write taken in full after the release stays
+    reg_read(REG_THRESH, value);
+    if (want == OKAY && first > clk_rise_cycle) expect32($sformatf("THRESH, %s", what), value, thresh_value);
+    else expect32($sformatf("THRESH, %s", what), value, 0);
+    if (second) expect_read("ITER written before the reset", REG_ITER, 7);
+
+    if (later <= fall) outcomes = {outcomes, " O"};
+    else if (x.resp === OKAY) outcomes = {outcomes, " A"};
+    else outcomes = {outcomes, " S"};
+  endtask
+
+  task automatic test_reset_write();
+    string  outcomes;
+    longint timeout;
+    ready_mode = READY_HIGH;
+    feed_filler = 0;
+    feed_gap_percent = 0;
+    // A write left without an answer fails its own trial, not 3000 cycles later.
+    timeout = axi_timeout;
+    axi_timeout = 100;
+
+    for (int second = 0; second < 2; second++) begin
+      for (int order = 0; order < 3; order++) begin
+        check_begin($sformatf("rst_n against a write's later half, %s, %s write since the resets", order_name(order),
+                              pick(second, "second", "first")));
+        outcomes = "";
+        for (int offset = -WRITE_SPAN; offset <= WRITE_SPAN; offset++) reset_write_trial(offset, order, second, outcomes);
+        check_end($sformatf("edges %0d to %0d:%s", 3 - WRITE_SPAN, 3 + WRITE_SPAN, outcomes));
+      end
+    end
+
+    axi_timeout = timeout;
+  endtask
+
   task automatic finish_run();
     for (int i = 0; i < MONITORS; i++) begin
       if (monitor_errors[i] == 0) $display("check %s: pass (%0d samples)", monitor_name[i], monitor_events[i]);
@@ -2990,6 +3110,7 @@ module mpie_tb;
       "window_race":     return 3 * BLOCK_CYCLES;
       "reset_window":    return 3 * BLOCK_CYCLES;
       "status_banks":    return 14 * BLOCK_CYCLES;
+      "reset_write":     return 20000;
       default:           return 0;
     endcase
   endfunction
@@ -3214,6 +3335,17 @@ module mpie_tb;
     if (place >= 0) begin
       wait (turn == place);
       test_status_banks();
+      turn_over = 1;
+    end
+  end
+
+  initial begin : run_reset_write
+    int place;
+    wait (tests_ready);
+    place = test_place("reset_write");
+    if (place >= 0) begin
+      wait (turn == place);
+      test_reset_write();
       turn_over = 1;
     end
   end
