@@ -68,6 +68,7 @@ drc-1         74cd5b0         drc draws       n/a       n/a        n/a     n/a  
 drc-2         74cd5b0         own DRC script  n/a       n/a        n/a     n/a          0           n/a        ``drc-2.rst``
 release-2     74cd5b0         sign-off        +10.6     0.0        +5.1    0            0           8,364.0    ``release-2.rst``
 release-2     74cd5b0         sign-off        +10.3     0.0        +6.3    0            0           8,411.8    ``release-2.rst``
+function-4    17acc07         RTL checks      n/a       n/a        n/a     n/a          n/a         n/a        ``function-4.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
