@@ -69,6 +69,8 @@ drc-2         74cd5b0         own DRC script  n/a       n/a        n/a     n/a  
 release-2     74cd5b0         sign-off        +10.6     0.0        +5.1    0            0           8,364.0    ``release-2.rst``
 release-2     74cd5b0         sign-off        +10.3     0.0        +6.3    0            0           8,411.8    ``release-2.rst``
 function-4    17acc07         RTL checks      n/a       n/a        n/a     n/a          n/a         n/a        ``function-4.rst``
+route-14      7d46230         views           +5.3      0.0        +6.7    0            0           n/a        ``route-14.rst``
+route-15      7d46230         views           +5.5      0.0        +5.6    0            0           n/a        ``route-14.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,

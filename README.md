@@ -14,6 +14,22 @@ signoff/mpie.toml -D grade=1125`).
 
 ![routed mpie](runs/mpie_final.png)
 
+**Since release 1.1 the RTL has two fixes, and both grades have been laid
+out again; their sign-off is under way.** The reset masks reached the take
+terms of capture, the result FIFO and the AXI slave (design review row S1,
+failing check `make test-mask`, fix 907b632), and `STATUS` showed a bank
+that alignment had just read as full for one cycle (row W3, failing run
+`status_banks`, fix 7d46230); run function-4 has both. `make views` of
+both grades from the RTL of 7d46230 and the flow of 1f88ac8, in fresh clones
+with empty build folders (runs route-14 and route-15), routed with no
+overflow and no marker; the flow's own final report gives +5.3 and +5.5 ps
+of setup slack at ss and +6.7 and +5.6 ps of hold at ff. Their timing models,
+now with arcs on `clk` for the AXI ports, `axi_rst_n` and every scan port,
+are committed in `views/1062/` and `views/1125/`. `make signoff` on these
+layouts (signoff-16 and signoff-17) and the release from clean checkouts
+are open, so the tables below are still release 1.1's, apart from the
+timing models' row.
+
 **Release 1.1 is commit 6593a87 (tag `v1.1`), and both grades are signed
 off.** `make signoff GRADE=1062` and `make signoff GRADE=1125`, each from a
 clean checkout of that commit with an empty build folder, give **SIGNOFF
@@ -94,20 +110,20 @@ the same as eco-8's).
 | Record time | at most 93,000 cycles | 90,271 | 90,271 (same RTL) | |
 | Outline and start | release 1.0's core, 52% within one point | 205.308 x 166.050 um, 51.9% | the same | own check |
 | Abstract | one for both grades | `views/mpie.lef`, equal to both builds' | | |
-| Timing models | one set per grade | `views/1062/` | `views/1125/` | route-12, route-13 |
+| Timing models | one set per grade, every timed port with arcs | `views/1062/`: arcs on every port but 17 that reach no register or are constant | `views/1125/`: the same | route-14, route-15 |
 | DRC | nothing judged | 0 on the deck's 76 of 378 windows; 0 on 281 (74.3%) over 12 draws; the other 97 by the project's own script: no marker of a rule that sign-off judges | 0 on 76 of 378; 0 on 277 (73.3%) over 12 draws; the other 101 by the own script: the same | `drc-1` for the draws, `drc-2` for the script |
 | Global route's hold session at FF | | 151 s in route-12, 240 s in release-2 (release-1: 1,330 s) | 178 s, 251 s | `route-12`, `route-13`, `release-2`, `grt-1` |
 | Cells | | 64,797 instances | 65,231 instances | own check (SLVT share) |
 
 ## Status
 
-The RTL is frozen at commit 74cd5b0. It was frozen at 56449da, which set
-`NUM_COLUMNS` to 12, until two faults of the register file's window index
-(design review rows W1 and W2), found by reading the RTL, got failing runs
-(`window_race` and `reset_window`) and then the fix of commit 74cd5b0. After
-the freeze an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message. The speed grade has changed no RTL, and
-the testbench and its cases are as they were for release 1.0.
+The RTL is frozen at commit 7d46230. It was frozen at 56449da, which set
+`NUM_COLUMNS` to 12, and each change since has had a failing test named in
+its commit message: the window index faults W1 and W2 (`window_race`,
+`reset_window`, fix 74cd5b0, release 1.1's RTL), the reset masks' reach S1
+(`make test-mask`, fix 907b632) and the `STATUS` bank bits W3
+(`status_banks`, fix 7d46230). The bench gained `status_banks` and
+`reset_write` (run function-4); every earlier run and case is as it was.
 
 Closed in release 1.0 (1.0625 GHz): specification, interface
 specification, review table and integration notes; the reference model and
@@ -159,7 +175,7 @@ Done for release 1.1 (both grades, signed off):
   five worst setup and hold paths of each are in `runs/route-12.rst`
   (`scripts/worst_paths.py`).
 - The integration notes give both grades' insertion delay, power and scan
-  ports without arcs; the plan has the grade as built, lever by lever; the
+  ports; the plan has the grade as built, lever by lever; the
   review table's rows G1 to G4 name their runs.
 - `scripts/clock_report.tcl` by branch and levels, with the port registers'
   skew as sign-off reads it; `scripts/path_causes.tcl` and `.py`;
@@ -195,7 +211,10 @@ Open:
   has one, so the stage runs; the guard was left out to keep the flow of
   route-12 and route-13 unchanged for the release, and is still out at
   `v1.1`.
-- Two mutant survivors (run function-3). Mutant 103 ends alignment's
+- Three mutant survivors (run function-4). Mutant 108 loads the solver's
+  rho quotients into `found_strength_q` as well, which shows only on
+  `res_strength` while `res_valid` is low, where the interface
+  specification gives the result lines no value. Mutant 103 ends alignment's
   `busy` after the first pass and changes no gate enable, because the
   sequencer's `in_flight` covers `busy`. Mutant 13 inverts the reset term of
   `u_cg_corr`'s enable, which brings back design review row R1 for
@@ -208,7 +227,10 @@ Open:
   the synthesis netlist equal to the RTL; the other 7, bit 27 (the delay's
   top bit) of the result queue's slots `u_solver.u_fifo.slot_q[0..6]`, rest
   on 64 random runs of 20,000 cycles with no difference
-  (`runs/release-1.rst`, Not run). The RTL has not changed, so this stays.
+  (`runs/release-1.rst`, Not run). This is release 1.1's RTL; sign-off's
+  rtl check on the RTL of 7d46230 is part of signoff-16 and signoff-17.
+- `make signoff` on route-14's and route-15's layouts (signoff-16,
+  signoff-17) and `make signoff` with `--release` from clean checkouts.
 
 The design is flat, and its SDC sets no clock-path transition limit.
 
@@ -236,6 +258,7 @@ files.
 | `make drc-rest` | the flow's DRC deck on each window that the grade's sign-off runs under `build/mpie-GRADE/signoff/` did not judge (`scripts/drc_rest.py`); fails on a marker of a rule that those runs did not report |
 | `make test-columns` | the testbench at 12, 16 and 20 columns |
 | `make test-fourstate` | four-state reset simulation in Icarus |
+| `make test-mask` | holds each reset mask to its own handshake outputs and one flop bit behind each (`scripts/mask_reach.py`, on the elaborated RTL) |
 | `make test-grades` | holds `design-1062.json` and `design-1125.json` to `design.json` with each grade's period (`scripts/grade_design.py`) |
 | `make ci` | the CI checks below |
 
@@ -266,7 +289,7 @@ The test command, run by `.ci/run`, is:
     make ci
 
 It runs the model's self-check, the grades' design files, the four-state
-reset simulation, `signoff run signoff/mpie.toml --only
+reset simulation, the reset masks' reach, `signoff run signoff/mpie.toml --only
 lock,design,bench,coverage,mutants`, and side by side with those the flow
 through placement of both grades, the floorplan check, `signoff run
 --early` on each grade's placed database and the `placement`, `macros` and
