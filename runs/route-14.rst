@@ -1,5 +1,5 @@
 route-14 and route-15: both grades by make on the RTL of 7d46230
-===============================================================
+================================================================
 
 route-14 is ``make views GRADE=1062`` and route-15 the same with
 ``GRADE=1125``, each in a fresh ``git clone`` of commit 7d46230 whose
