@@ -71,6 +71,8 @@ release-2     74cd5b0         sign-off        +10.3     0.0        +6.3    0    
 function-4    17acc07         RTL checks      n/a       n/a        n/a     n/a          n/a         n/a        ``function-4.rst``
 route-14      7d46230         views           +5.3      0.0        +6.7    0            0           n/a        ``route-14.rst``
 route-15      7d46230         views           +5.5      0.0        +5.6    0            0           n/a        ``route-14.rst``
+signoff-16    7d46230         sign-off        +9.5      0.0        +6.9    n/a          0           8,470.7    ``route-14.rst``
+signoff-17    7d46230         sign-off        +8.5      0.0        +5.2    n/a          0           8,549.3    ``route-14.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,

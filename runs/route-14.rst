@@ -56,10 +56,44 @@ except 17: ``scan_en`` and ``test_mode``, which are constant in func mode,
 and ``s_axi_rresp[0]``. Release 1.1's models had none on all 106
 ``s_axi_*`` pins, ``axi_rst_n`` and seven scan ports a grade.
 
-Not run yet
------------
+Sign-off: signoff-16 and signoff-17
+-----------------------------------
 
-Sign-off of the two layouts (``make signoff SIGNOFF_ARGS=--record``,
-signoff-16 and signoff-17) started at 03:11 UTC at commit d00c6d7 and had
-not finished when this record was written. The release from clean checkouts
-with empty build folders has not been run.
+``git pull`` of commit d00c6d7 into each clone (no flow stage ran again),
+then ``make signoff GRADE=... SIGNOFF_CORES=7 SIGNOFF_ARGS=--record`` from
+03:11 UTC, side by side, about 46 minutes each. Both pass, and so does every
+own check in the same make (exit status 0)::
+
+    SIGNOFF PASS mpie-1062: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mpie-1125: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+================================  ======================  ======================
+Figure (sign-off's)               signoff-16 (1062)       signoff-17 (1125)
+================================  ======================  ======================
+setup slack, worst                +9.5 ps (ss)            +8.5 ps (ss)
+hold slack, worst                 +6.9 ps (ff)            +5.2 ps (ff)
+static drop, worst rail           1.87% (13.1 mV)         1.72% (12.1 mV)
+power on the workload, TT         105.2 mW                108.2 mW
+cells placed                      65,683                  66,458
+standard-cell area                8,470.7 um2             8,549.3 um2
+synthesis cells                   60,578                  60,578
+wire, vias                        550,894 um, 721,338     555,110 um, 727,579
+DRC, deck's 76 windows            0 judged                0 judged
+mutants                           29 of 30, 18 of 20      the same
+idle / workload (own check)       12.5%                   12.4%
+SLVT share (own check)            1.8%                    3.0%
+================================  ======================  ======================
+
+Against signoff-12 and signoff-13 (release 1.1's layouts) setup slack is
+1.1 and 1.8 ps lower, hold at ff +1.8 ps and -1.1 ps, the cell area about
+107 and 138 um2 larger (the AXI slave's extra flops and hold buffers),
+and power 0.1 and 0.2 mW higher. ``runs/signoff.csv`` now holds these
+runs' figures. Sign-off's port-skew and clock figures were not read for
+this record, and neither were its drop per rail or the worst spots.
+
+Not run
+-------
+
+The release from clean checkouts with empty build folders, the further DRC
+draws (``scripts/drc_seeds.sh``) and ``make drc-rest`` on these layouts,
+and the layout pictures.

@@ -14,21 +14,39 @@ signoff/mpie.toml -D grade=1125`).
 
 ![routed mpie](runs/mpie_final.png)
 
-**Since release 1.1 the RTL has two fixes, and both grades have been laid
-out again; their sign-off is under way.** The reset masks reached the take
-terms of capture, the result FIFO and the AXI slave (design review row S1,
-failing check `make test-mask`, fix 907b632), and `STATUS` showed a bank
-that alignment had just read as full for one cycle (row W3, failing run
-`status_banks`, fix 7d46230); run function-4 has both. `make views` of
-both grades from the RTL of 7d46230 and the flow of 1f88ac8, in fresh clones
-with empty build folders (runs route-14 and route-15), routed with no
-overflow and no marker; the flow's own final report gives +5.3 and +5.5 ps
-of setup slack at ss and +6.7 and +5.6 ps of hold at ff. Their timing models,
-now with arcs on `clk` for the AXI ports, `axi_rst_n` and every scan port,
-are committed in `views/1062/` and `views/1125/`. `make signoff` on these
-layouts (signoff-16 and signoff-17) and the release from clean checkouts
-are open, so the tables below are still release 1.1's, apart from the
-timing models' row.
+**The current layouts of both grades give SIGNOFF PASS.** Since release 1.1
+the RTL has two fixes: the reset masks reached the take terms of capture,
+the result FIFO and the AXI slave (design review row S1, failing check `make
+test-mask`, fix 907b632), and `STATUS` showed a bank that alignment had just
+read as full for one cycle (row W3, failing run `status_banks`, fix
+7d46230); run function-4 has both. `make views` of both grades from the RTL
+of 7d46230 and the flow of 1f88ac8, in fresh clones with empty build folders
+(runs route-14 and route-15), then `make refresh-views` (commit d00c6d7) and
+`make signoff SIGNOFF_ARGS=--record` on the same layouts gave **SIGNOFF PASS
+for `mpie-1062` and `mpie-1125`** (29 passed each; lock and rebuilt
+included) with every own check passing (runs signoff-16 and signoff-17,
+`runs/route-14.rst`). The timing models now have arcs on `clk` for the AXI
+ports, `axi_rst_n` and every scan port. The release of this RTL by `make
+signoff` with `--release` from clean checkouts has not been run yet.
+
+| Target | Limit | `mpie-1062` | `mpie-1125` |
+|---|---|---|---|
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (signoff-16) | **SIGNOFF PASS** (signoff-17) |
+| Clock | 941.2 / 888.9 ps at SS, 5% OCV, 30 ps setup uncertainty | +9.5 ps setup slack at SS | +8.5 ps |
+| Hold at SS and FF | 8 ps uncertainty | +6.9 ps at FF | +5.2 ps at FF |
+| Static drop, fed every 50 um on each M7 strap | at most 2.5% per rail | 1.87% (worst rail) | 1.72% (worst rail) |
+| Power on the workload at TT | | 105.2 mW | 108.2 mW |
+| Idle standard-cell power | at most 15% of full load | 12.5% | 12.4% |
+| SLVT share | at most 35% of instances | 1.8% (1,183 of 65,683) | 3.0% (1,989 of 66,458) |
+| Record time | at most 93,000 cycles | 90,271 | 90,271 |
+| Function | 90% coverage, mutant bars | 12 of 12 runs, 99.76% lines, 98.74% branches, mutants 29 of 30 and 18 of 20 | the same |
+| DRC | nothing judged | 0 on the deck's 76 of 378 windows | 0 on 76 of 378 |
+| Timing models | one set per grade | `views/1062/`, arcs on every pin but 17 that reach no register or are constant | `views/1125/`, the same |
+
+The table below it and the Release 1.1 section are release 1.1's layouts,
+which the new ones replace; their DRC coverage beyond sign-off's own draw
+(runs drc-1 and drc-2) has not been repeated on the new layouts, and the
+layout pictures are still route-13's and release 1.0's.
 
 **Release 1.1 is commit 6593a87 (tag `v1.1`), and both grades are signed
 off.** `make signoff GRADE=1062` and `make signoff GRADE=1125`, each from a
@@ -228,9 +246,12 @@ Open:
   top bit) of the result queue's slots `u_solver.u_fifo.slot_q[0..6]`, rest
   on 64 random runs of 20,000 cycles with no difference
   (`runs/release-1.rst`, Not run). This is release 1.1's RTL; sign-off's
-  rtl check on the RTL of 7d46230 is part of signoff-16 and signoff-17.
-- `make signoff` on route-14's and route-15's layouts (signoff-16,
-  signoff-17) and `make signoff` with `--release` from clean checkouts.
+  rtl check passed on the RTL of 7d46230 in signoff-16 and signoff-17, and
+  its unproved points there were not read in this run.
+- `make signoff` with `--release` of both grades from clean checkouts of
+  the RTL of 7d46230 (signoff-16 and signoff-17 passed on route-14's and
+  route-15's layouts without it), and the extra DRC draws and
+  `make drc-rest` on the new layouts.
 
 The design is flat, and its SDC sets no clock-path transition limit.
 
