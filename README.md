@@ -327,7 +327,8 @@ stages and sign-off at the same time (load about 18 on 15 cores). At
 commit c482e1d it passed in 614 s on an otherwise idle machine, and at
 commit 924b0ac in 582 s beside one single-threaded KLayout session, and
 at commit af6dfd0 in 636 s on an otherwise idle machine, and at commit
-aaf424b in 840 s beside drc-2's script on six cores.
+aaf424b in 840 s beside drc-2's script on six cores, and at commit
+811541e, with the reset masks' check, in 932 s on an otherwise idle machine.
 
 ## Layout of the repository
 
