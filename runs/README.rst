@@ -202,6 +202,11 @@ clones of commit 6593a87 (tag ``v1.1``), side by side: its first row is
 ``mpie-1062`` (slack at 941.2 ps), its second ``mpie-1125`` (888.9 ps).
 SIGNOFF PASS for both, every own check passing; the layouts equal
 route-12's and route-13's.
+route-14 and route-15 are ``make views`` of both grades on the RTL of
+7d46230 from fresh clones, their slack the flow's own final report.
+signoff-16 and signoff-17 are ``make signoff`` with ``--record`` on those
+layouts after ``make refresh-views``: SIGNOFF PASS for both, every own check
+passing.
 signoff-14 and signoff-15 are ``make signoff`` with ``--release`` on
 route-12's and route-13's layouts after their checkouts moved to commit
 6fc7b34, which carries their views and figures: SIGNOFF PASS for both with

@@ -86,8 +86,9 @@ SLVT share (own check)            1.8%                    3.0%
 
 Against signoff-12 and signoff-13 (release 1.1's layouts) setup slack is
 1.1 and 1.8 ps lower, hold at ff +1.8 ps and -1.1 ps, the cell area about
-107 and 138 um2 larger (the AXI slave's extra flops and hold buffers),
-and power 0.1 and 0.2 mW higher. ``runs/signoff.csv`` now holds these
+107 and 138 um2 larger, and power 0.1 and 0.2 mW higher. How much of the
+area is the AXI slave's extra flops and how much the ECO stage's hold
+buffers was not separated. ``runs/signoff.csv`` now holds these
 runs' figures. Sign-off's port-skew and clock figures were not read for
 this record, and neither were its drop per rail or the worst spots.
 

@@ -29,24 +29,24 @@ included) with every own check passing (runs signoff-16 and signoff-17,
 ports, `axi_rst_n` and every scan port. The release of this RTL by `make
 signoff` with `--release` from clean checkouts has not been run yet.
 
-| Target | Limit | `mpie-1062` | `mpie-1125` |
-|---|---|---|---|
-| Verdict | SIGNOFF PASS | **SIGNOFF PASS** (signoff-16) | **SIGNOFF PASS** (signoff-17) |
-| Clock | 941.2 / 888.9 ps at SS, 5% OCV, 30 ps setup uncertainty | +9.5 ps setup slack at SS | +8.5 ps |
-| Hold at SS and FF | 8 ps uncertainty | +6.9 ps at FF | +5.2 ps at FF |
-| Static drop, fed every 50 um on each M7 strap | at most 2.5% per rail | 1.87% (worst rail) | 1.72% (worst rail) |
-| Power on the workload at TT | | 105.2 mW | 108.2 mW |
-| Idle standard-cell power | at most 15% of full load | 12.5% | 12.4% |
-| SLVT share | at most 35% of instances | 1.8% (1,183 of 65,683) | 3.0% (1,989 of 66,458) |
-| Record time | at most 93,000 cycles | 90,271 | 90,271 |
-| Function | 90% coverage, mutant bars | 12 of 12 runs, 99.76% lines, 98.74% branches, mutants 29 of 30 and 18 of 20 | the same |
-| DRC | nothing judged | 0 on the deck's 76 of 378 windows | 0 on 76 of 378 |
-| Timing models | one set per grade | `views/1062/`, arcs on every pin but 17 that reach no register or are constant | `views/1125/`, the same |
+| Target | Limit | `mpie-1062` | `mpie-1125` | Run |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | signoff-16, signoff-17 |
+| Clock | 941.2 / 888.9 ps at SS, 5% OCV, 30 ps setup uncertainty | +9.5 ps setup slack at SS | +8.5 ps | signoff-16, signoff-17 |
+| Hold at SS and FF | 8 ps uncertainty | +6.9 ps at FF | +5.2 ps at FF | signoff-16, signoff-17 |
+| Static drop, fed every 50 um on each M7 strap | at most 2.5% per rail | 1.87% (worst rail) | 1.72% (worst rail) | signoff-16, signoff-17 |
+| Power on the workload at TT | | 105.2 mW | 108.2 mW | signoff-16, signoff-17 |
+| Idle standard-cell power | at most 15% of full load | 12.5% | 12.4% | own check in signoff-16, signoff-17 |
+| SLVT share | at most 35% of instances | 1.8% (1,183 of 65,683) | 3.0% (1,989 of 66,458) | own check in signoff-16, signoff-17 |
+| Record time | at most 93,000 cycles | 90,271 | 90,271 | signoff-16, signoff-17 |
+| Function | 90% coverage, mutant bars | 12 of 12 runs, 99.76% lines, 98.74% branches, mutants 29 of 30 and 18 of 20 | the same | function-4, signoff-16, signoff-17 |
+| DRC | nothing judged | 0 on the deck's 76 of 378 windows | 0 on 76 of 378 | signoff-16, signoff-17 |
+| Timing models | one set per grade | `views/1062/`, arcs on every pin but 17 that reach no register or are constant | `views/1125/`, the same | route-14, route-15 |
 
-The table below it and the Release 1.1 section are release 1.1's layouts,
-which the new ones replace; their DRC coverage beyond sign-off's own draw
-(runs drc-1 and drc-2) has not been repeated on the new layouts, and the
-layout pictures are still route-13's and release 1.0's.
+The two tables below are release 1.0's and release 1.1's layouts, which
+these replace. The DRC coverage beyond sign-off's own draw (runs drc-1 and
+drc-2) has not been repeated on the new layouts, and the layout pictures are
+still route-13's and release 1.0's.
 
 **Release 1.1 is commit 6593a87 (tag `v1.1`), and both grades are signed
 off.** `make signoff GRADE=1062` and `make signoff GRADE=1125`, each from a
@@ -128,7 +128,7 @@ the same as eco-8's).
 | Record time | at most 93,000 cycles | 90,271 | 90,271 (same RTL) | |
 | Outline and start | release 1.0's core, 52% within one point | 205.308 x 166.050 um, 51.9% | the same | own check |
 | Abstract | one for both grades | `views/mpie.lef`, equal to both builds' | | |
-| Timing models | one set per grade, every timed port with arcs | `views/1062/`: arcs on every port but 17 that reach no register or are constant | `views/1125/`: the same | route-14, route-15 |
+| Timing models | one set per grade | route-12's, at tag `v1.1`: no arcs on the `s_axi_*` pins, `axi_rst_n` and seven scan ports (since replaced in `views/1062/`) | route-13's, the same (since replaced in `views/1125/`) | route-12, route-13 |
 | DRC | nothing judged | 0 on the deck's 76 of 378 windows; 0 on 281 (74.3%) over 12 draws; the other 97 by the project's own script: no marker of a rule that sign-off judges | 0 on 76 of 378; 0 on 277 (73.3%) over 12 draws; the other 101 by the own script: the same | `drc-1` for the draws, `drc-2` for the script |
 | Global route's hold session at FF | | 151 s in route-12, 240 s in release-2 (release-1: 1,330 s) | 178 s, 251 s | `route-12`, `route-13`, `release-2`, `grt-1` |
 | Cells | | 64,797 instances | 65,231 instances | own check (SLVT share) |
@@ -252,6 +252,13 @@ Open:
   the RTL of 7d46230 (signoff-16 and signoff-17 passed on route-14's and
   route-15's layouts without it), and the extra DRC draws and
   `make drc-rest` on the new layouts.
+- The integration notes' insertion delay, power and what is left of the
+  drop for the chip grid are still signoff-12's and signoff-13's, not
+  signoff-16's and signoff-17's.
+- Sign-off's `port_skew_ns` figure of signoff-17 is 66.6 ps (39.3 ps in
+  signoff-16), above the 44.4 ps that 5% of the 1.125 GHz period gives,
+  while its clocks check passed; what the figure measures against that
+  check was not examined.
 
 The design is flat, and its SDC sets no clock-path transition limit.
 
