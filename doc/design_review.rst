@@ -233,8 +233,8 @@ testbench (``+test=NAME``) unless a row says otherwise.
        ``scripts/power_sources.py`` writes from the database's straps.
      - run ir-1 (pitches of 30 to 75 um, the strap ends and the ring alone
        on release-1's layout at 888.9 ps) and each grade's sign-off drop:
-       2.06% on VSS in signoff-12 (``mpie-1062``), 1.70% in signoff-13
-       (``mpie-1125``), against 2.5%
+       1.87% on VSS in signoff-16 (``mpie-1062``), 1.72% on VDD in
+       signoff-17 (``mpie-1125``), against 2.5%
    * - G3
      - The port-register window shrinks to 44.4 ps at 1.125 GHz, and a tree
        with shorter balance chains may move port registers out of it.
@@ -246,9 +246,10 @@ testbench (``+test=NAME``) unless a row says otherwise.
        ps in signoff-11), so the ECO stage's skew session moves each gate
        with a register later than 5% of the period less 8 ps after the
        mean onto its driver's input, one tree level up.
-     - runs cts-5 (tree stage), signoff-11 (51.1 ps, failed), eco-8 and
+     - runs cts-5 (tree stage), signoff-11 (51.1 ps, failed), eco-8,
        signoff-13 (34.9 ps of 44.4, five gates moved, by ``make`` in
-       route-13)
+       route-13) and signoff-17 (35.3 ps of 44.4, two gates moved, by
+       ``make`` in route-15)
    * - G4
      - The floorplan sized the core from the netlist at 52%, so a grade
        with more cell area would get a different core, pins and straps,
@@ -257,6 +258,6 @@ testbench (``+test=NAME``) unless a row says otherwise.
      - Both grades take release 1.0's core (205.308 x 166.050 um). The
        floorplan check holds the outline to it and the start to 52% within
        one point.
-     - the floorplan check of each grade (start 51.9% for both in
-       signoff-12 and signoff-13), and the one committed abstract that both
+     - the floorplan check of each grade (start 52.1% for both in
+       signoff-16 and signoff-17), and the one committed abstract that both
        grades' rebuilds are compared with

@@ -144,18 +144,20 @@ at the strap ends or on the ring, sees nearly four times the limit, with the
 worst drop over the middle of the SRAM row.
 
 On the final layouts of the two grades, fed every 50 um, sign-off read
-1.38% on VDD and 2.06% on VSS for ``mpie-1062`` (run ``signoff-12``), and
-1.57% on VDD and 1.70% on VSS for ``mpie-1125`` (run ``signoff-13``). In
-both grades the worst VSS spot is at the top of the SRAM row beside
-``u_rec_err_b0``'s clock buffer, and the worst VDD spot beside
-``u_rec_err_a1``'s. The block takes these shares of the 2.5%, and the chip
-grid's own drop up to the landing points must fit in the rest:
+1.65% on VDD and 1.87% on VSS for ``mpie-1062`` (run ``signoff-16``), and
+1.72% on VDD and 1.61% on VSS for ``mpie-1125`` (run ``signoff-17``). The
+worst VDD spot of both grades is at the top of the SRAM row beside
+``u_rec_err_a1``'s clock buffer (about 76.6, 85.6 um). The worst VSS spot is
+at ``u_rec_err_b1``'s clock buffer (93.9, 85.9 um) in ``mpie-1062`` and at
+``u_rec_err_b0``'s (38.3, 85.9 um) in ``mpie-1125``. The block takes these
+shares of the 2.5% (17.5 mV), and the chip grid's own drop up to the landing
+points must fit in the rest:
 
 =====  ==================  ==================
 Rail   ``mpie-1062``       ``mpie-1125``
 =====  ==================  ==================
-VDD    1.12% (7.8 mV)      0.93% (6.5 mV)
-VSS    0.44% (3.1 mV)      0.80% (5.6 mV)
+VDD    0.85% (5.9 mV)      0.78% (5.4 mV)
+VSS    0.63% (4.4 mV)      0.89% (6.2 mV)
 =====  ==================  ==================
 
 Clocks
@@ -180,21 +182,21 @@ Port budgets count from the mean clock arrival at the block's registers, so
 the chip's tree must balance ``clk`` at the block pin against the neighbours'
 registers with the block's insertion delay in mind. The delay from the
 ``clk`` pin to the registers (rising edge, ``scripts/clock_report.tcl`` on
-each grade's final database and its SPEF, runs route-12 and route-13, an
+each grade's final database and its SPEF, runs route-14 and route-15, an
 estimate) is:
 
 ======  ===================================  ===================================
 Model   ``mpie-1062``: earliest, mean,       ``mpie-1125``: earliest, mean,
         latest                               latest
 ======  ===================================  ===================================
-ss      299, 374, 439 ps                     302, 372, 413 ps
-tt      227, 286, 338 ps                     230, 284, 317 ps
-ff      187, 237, 282 ps                     190, 236, 268 ps
+ss      340, 373, 412 ps                     310, 377, 413 ps
+tt      258, 285, 317 ps                     237, 287, 317 ps
+ff      213, 236, 264 ps                     196, 238, 264 ps
 ======  ===================================  ===================================
 
 Release 1.0's layout had a mean of 438 ps at ss (344 to 492 ps); both
 grades now build the tree from SLVT buffers and clock gates. The two grades'
-mean insertion delays differ by under 3 ps at every corner.
+mean insertion delays differ by under 4 ps at every corner.
 
 Resets
 ------
@@ -351,18 +353,18 @@ Power
 -----
 
 All figures are at TT, from the sign-off runs of the two grades' final
-layouts (``signoff-12``, ``signoff-13``) and, for idle, from
+layouts (``signoff-16``, ``signoff-17``) and, for idle, from
 ``scripts/idle_power.sh`` on the same layouts in the same ``make signoff``.
 The workload runs clk at each grade's period.
 
 ======================================  ====================  ====================
 Figure                                  ``mpie-1062``         ``mpie-1125``
 ======================================  ====================  ====================
-workload, whole block (sign-off)        105.0 mW              108.0 mW
-standard cells on the workload          22.98 mW              24.23 mW
-idle, standard cells                    2.72 mW               2.70 mW
-idle to workload, standard cells        11.8% (limit 15%)     11.1% (limit 15%)
-SLVT share of instances                 1.6% (1,022)          2.1% (1,366)
+workload, whole block (sign-off)        105.2 mW              108.2 mW
+standard cells on the workload          23.14 mW              24.47 mW
+idle, standard cells                    2.90 mW               3.03 mW
+idle to workload, standard cells        12.5% (limit 15%)     12.4% (limit 15%)
+SLVT share of instances                 1.8% (1,183)          3.0% (1,989)
 ======================================  ====================  ====================
 
 Release 1.0 drew 104.3 mW, with 2.40 mW at idle (10.8%). Both grades now

@@ -1071,9 +1071,12 @@ chip for that pitch.
 As built
 ~~~~~~~~
 
-Both grades are built by ``make`` from the same RTL (commit 74cd5b0) and the
-same flow, each in its own folder (runs route-12 and route-13, both SIGNOFF
-PASS with every own check in signoff-12 and signoff-13). What each lever
+Both grades are built by ``make`` from the same RTL and the same flow, each
+in its own folder. The levers below were measured on the RTL of commit
+74cd5b0 (runs route-12 and route-13, SIGNOFF PASS with every own check in
+signoff-12 and signoff-13); the current layouts are those of the RTL of
+commit 7d46230 (runs route-14 and route-15, SIGNOFF PASS with every own
+check in signoff-16 and signoff-17), built by the same flow. What each lever
 gave at 1.125 GHz, against release 1.0's layout timed at 888.9 ps (-40.4 ps,
 139 endpoints, run speed-1):
 
@@ -1100,12 +1103,14 @@ global-route clock spacing      the global route's hold session at ff from
 RTL                             none needed: no path was left for it
 ==============================  ==============================================
 
-The idle ratio is 11.8% at 1.0625 GHz and 11.1% at 1.125 GHz (limit 15%),
-against 10.8% in release 1.0; the SLVT share is 1.6% and 2.1%. The chip's
-landing is every 50 um along each M7 strap, at which the drop is 2.06% on
-VSS at 1.0625 GHz and 1.70% at 1.125 GHz (signoff-12, signoff-13). The RTL
-did not change, so the rtl check's seven next states proved only by random
-cycles stay as they were. The tree stage alone does not meet port skew at
-the routed layout: its placement estimate reads the big branches slow, and
-the late gated branches of the register file and the sequencer show only
-after routing, which is why the ECO stage keeps its skew session.
+On the current layouts the idle ratio is 12.5% at 1.0625 GHz and 12.4% at
+1.125 GHz (limit 15%), against 10.8% in release 1.0; the SLVT share is 1.8%
+and 3.0%; setup slack at SS is +9.5 and +8.5 ps, and port skew at SS 39.3 ps
+of 47.1 and 35.3 ps of 44.4, after the ECO stage's skew session moved one
+and two gated branches (signoff-16, signoff-17). The chip's landing is every
+50 um along each M7 strap, at which the worse rail drops 1.87% (VSS) at
+1.0625 GHz and 1.72% (VDD) at 1.125 GHz. The tree stage alone does not
+meet port skew at the routed layout: its placement estimate reads the big
+branches slow, and the late gated branches of the register file and the
+sequencer show only after routing, which is why the ECO stage keeps its skew
+session.

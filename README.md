@@ -206,6 +206,22 @@ Done for release 1.1 (both grades, signed off):
   `mpie-1062` and `mpie-1125`, 30 passed each with the lock, record and
   rebuilt groups, every project check passing. Tag `v1.1` is on 6593a87.
 
+Done since release 1.1 (RTL of 7d46230, layouts route-14 and route-15):
+
+- The integration notes' insertion delay (`scripts/clock_report.tcl` on the
+  route-14 and route-15 databases at ss, tt and ff), power, idle ratio and
+  SLVT share, and what is left of the 2.5% drop for the chip grid, come
+  from route-14, route-15, signoff-16 and signoff-17; so do the figures of
+  the plan's As built section and the review table's rows G2 to G4.
+- Sign-off's `port_skew_ns` figure (39.3 ps in signoff-16, 66.6 ps in
+  signoff-17) is the largest port skew over both modes. In shift mode every
+  scan flop is a port register and the window is 500 ps; signoff-17's 66.6
+  ps is `u_solver.raw_q[5][2]` in shift mode at SS. The func-mode figures,
+  held to 5% of the period, are 39.3 ps of 47.1 (`mpie-1062`) and 35.3 ps
+  of 44.4 (`mpie-1125`) at SS, none of 404 port registers over, and 7.8 and
+  8.1 ps of 94.1 and 88.9 on aclk (sign-off's clocks check, read in both
+  runs' reports).
+
 Open:
 
 - DRC coverage by sign-off's draws (target 90% of the 378 windows), tool:
@@ -252,13 +268,6 @@ Open:
   the RTL of 7d46230 (signoff-16 and signoff-17 passed on route-14's and
   route-15's layouts without it), and the extra DRC draws and
   `make drc-rest` on the new layouts.
-- The integration notes' insertion delay, power and what is left of the
-  drop for the chip grid are still signoff-12's and signoff-13's, not
-  signoff-16's and signoff-17's.
-- Sign-off's `port_skew_ns` figure of signoff-17 is 66.6 ps (39.3 ps in
-  signoff-16), above the 44.4 ps that 5% of the 1.125 GHz period gives,
-  while its clocks check passed; what the figure measures against that
-  check was not examined.
 
 The design is flat, and its SDC sets no clock-path transition limit.
 
