@@ -221,3 +221,7 @@ pictures byte for byte from release-1's databases.
 route-11's global route; both files are byte for byte what
 ``scripts/picture.py`` and ``make congestion`` drew from route-13's
 databases.
+``route-14_final.png`` and ``route-15_final.png`` are ``scripts/picture.py``
+on route-14's and route-15's ``6_final.odb``, and ``route-14_congestion.png``
+and ``route-15_congestion.png`` are ``make congestion`` on their
+``5_2_grt.odb`` (29 December 2026).

@@ -12,7 +12,14 @@ grades from one RTL and one outline: `mpie-1062` at 1.0625 GHz and
 `mpie-1125` at 1.125 GHz (`make GRADE=1125`, `signoff run
 signoff/mpie.toml -D grade=1125`).
 
-![routed mpie](runs/mpie_final.png)
+![routed mpie-1125, route-15](runs/route-15_final.png)
+
+The picture is `mpie-1125`'s final layout (route-15; `runs/route-14_final.png`
+is `mpie-1062`'s, and `runs/route-14_congestion.png` and
+`runs/route-15_congestion.png` are their last global routes). Flops are
+coloured by unit (blue the correlator, green capture, orange the
+accumulator and solver, purple registers and control), and the ten SRAMs
+fill the lower half.
 
 **The current layouts of both grades give SIGNOFF PASS.** Since release 1.1
 the RTL has two fixes: the reset masks reached the take terms of capture,
@@ -45,8 +52,7 @@ signoff` with `--release` from clean checkouts has not been run yet.
 
 The two tables below are release 1.0's and release 1.1's layouts, which
 these replace. The DRC coverage beyond sign-off's own draw (runs drc-1 and
-drc-2) has not been repeated on the new layouts, and the layout pictures are
-still route-13's and release 1.0's.
+drc-2) has not been repeated on the new layouts.
 
 **Release 1.1 is commit 6593a87 (tag `v1.1`), and both grades are signed
 off.** `make signoff GRADE=1062` and `make signoff GRADE=1125`, each from a
@@ -261,9 +267,9 @@ Open:
   the synthesis netlist equal to the RTL; the other 7, bit 27 (the delay's
   top bit) of the result queue's slots `u_solver.u_fifo.slot_q[0..6]`, rest
   on 64 random runs of 20,000 cycles with no difference
-  (`runs/release-1.rst`, Not run). This is release 1.1's RTL; sign-off's
-  rtl check passed on the RTL of 7d46230 in signoff-16 and signoff-17, and
-  its unproved points there were not read in this run.
+  (`runs/release-1.rst`, Not run). On the RTL of 7d46230 (signoff-16 and
+  signoff-17) it proves 7,107 of 7,114, and the 7 left undecided are the
+  same bits, again with no difference in 64 random runs of 20,000 cycles.
 - `make signoff` with `--release` of both grades from clean checkouts of
   the RTL of 7d46230 (signoff-16 and signoff-17 passed on route-14's and
   route-15's layouts without it), and the extra DRC draws and
