@@ -92,9 +92,37 @@ buffers was not separated. ``runs/signoff.csv`` now holds these
 runs' figures. Sign-off's port-skew and clock figures were not read for
 this record, and neither were its drop per rail or the worst spots.
 
+Clock tree on the final layouts
+-------------------------------
+
+``scripts/clock_report.tcl`` on each ``6_final.odb`` with the flow's final
+SPEF, one corner a session (29 December 2026), rising edge at the
+registers' clock pins (6,796 on clk, 181 on aclk):
+
+======  ===============================  ===============================
+Corner  clk, route-14: min / mean / max  clk, route-15: min / mean / max
+======  ===============================  ===============================
+ss      340.1 / 373.2 / 412.4 ps         310.3 / 376.9 / 412.7 ps
+tt      257.7 / 284.7 / 316.8 ps         236.8 / 287.4 / 316.7 ps
+ff      212.8 / 236.3 / 264.0 ps         196.4 / 238.3 / 264.3 ps
+======  ===============================  ===============================
+
+Port skew by the same script at ss: 39.0 ps (route-14, window 47.1) and
+34.9 ps (route-15, window 44.4), against sign-off's 39.3 and 35.3 ps in
+func mode. Sign-off's ``port_skew_ns`` figure is the worst over both modes:
+66.6 ps in signoff-17 is shift mode's, where every scan flop is a port
+register and the window is 500 ps (``u_solver.raw_q[5][2]``, 66.6 ps early
+at SS); in signoff-16 shift mode's 39.2 ps is below func mode's 39.3 ps.
+
+Usage of the last global route (``make congestion``): M2 58.8% and 58.8%,
+M3 61.0% and 61.0%, M5 55.6% and 55.7%, M7 45.5% and 45.7% (route-14,
+route-15), M2 to M4 counted outside the SRAMs. The pictures are
+``route-14_final.png``, ``route-15_final.png`` and the two
+``_congestion.png`` files.
+
 Not run
 -------
 
-The release from clean checkouts with empty build folders, the further DRC
-draws (``scripts/drc_seeds.sh``) and ``make drc-rest`` on these layouts,
-and the layout pictures.
+The release from clean checkouts with empty build folders, and the further
+DRC draws (``scripts/drc_seeds.sh``) and ``make drc-rest`` on these layouts,
+are recorded in their own run records when they have run.
