@@ -89,8 +89,11 @@ Against signoff-12 and signoff-13 (release 1.1's layouts) setup slack is
 107 and 138 um2 larger, and power 0.1 and 0.2 mW higher. How much of the
 area is the AXI slave's extra flops and how much the ECO stage's hold
 buffers was not separated. ``runs/signoff.csv`` now holds these
-runs' figures. Sign-off's port-skew and clock figures were not read for
-this record, and neither were its drop per rail or the worst spots.
+runs' figures. Sign-off's drop per rail: 1.65% on VDD and 1.87% on VSS
+(signoff-16), 1.72% and 1.61% (signoff-17); the worst VDD spot of both is
+beside ``u_rec_err_a1``'s clock buffer, the worst VSS spot at
+``u_rec_err_b1``'s (signoff-16) and ``u_rec_err_b0``'s (signoff-17). Its
+clock figures are below.
 
 Clock tree on the final layouts
 -------------------------------
