@@ -202,6 +202,10 @@ def main():
     print(f"{len(judged)} of {columns * rows} windows judged by {len(options.runs)} sign-off runs; "
           f"{len(targets)} to run; {len(stock)} rules not judged by sign-off: {' '.join(sorted(stock))}")
 
+    # KLayout reads a relative report path from the deck's folder, so every
+    # path that goes into a deck run is absolute.
+    options.out = os.path.abspath(options.out)
+    options.gds = os.path.abspath(options.gds)
     os.makedirs(options.out, exist_ok=True)
     deck = os.path.join(options.out, "deck.drc")
     write_deck(deck)
