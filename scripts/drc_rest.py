@@ -106,6 +106,15 @@ def markers(report, box):
         if name is None:
             continue
         rule = name.strip("'").strip() or (category.findtext("description") or "").split(" :")[0].strip()
+        # One output of the deck joins its name and its description, which
+        # opens with the name again ("LIG.LISD.S.7LIG.LISD.S.7 : Min. ...");
+        # sign-off names it by the rule alone, and so does this script.
+        if " :" in rule:
+            head = rule.split(" :")[0].strip()
+            half = len(head) // 2
+            if len(head) % 2 or head[:half] != head[half:]:
+                raise ValueError(f"{report}: a rule name that can't be read: {rule!r}")
+            rule = head[:half]
         names[name] = names[f"'{name}'"] = rule
     counts = {}
     total = 0
