@@ -147,7 +147,7 @@ On the final layouts of the two grades, fed every 50 um, sign-off read
 1.65% on VDD and 1.87% on VSS for ``mpie-1062`` (run ``signoff-16``), and
 1.72% on VDD and 1.61% on VSS for ``mpie-1125`` (run ``signoff-17``). The
 worst VDD spot of both grades is at the top of the SRAM row beside
-``u_rec_err_a1``'s clock buffer (about 76.6, 85.6 um). The worst VSS spot is
+``u_rec_err_a1``'s clock buffer (about 76.7, 86 um). The worst VSS spot is
 at ``u_rec_err_b1``'s clock buffer (93.9, 85.9 um) in ``mpie-1062`` and at
 ``u_rec_err_b0``'s (38.3, 85.9 um) in ``mpie-1125``. The block takes these
 shares of the 2.5% (17.5 mV), and the chip grid's own drop up to the landing

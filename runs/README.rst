@@ -73,6 +73,10 @@ route-14      7d46230         views           +5.3      0.0        +6.7    0    
 route-15      7d46230         views           +5.5      0.0        +5.6    0            0           n/a        ``route-14.rst``
 signoff-16    7d46230         sign-off        +9.5      0.0        +6.9    n/a          0           8,470.7    ``route-14.rst``
 signoff-17    7d46230         sign-off        +8.5      0.0        +5.2    n/a          0           8,549.3    ``route-14.rst``
+drc-3         7d46230         drc draws, own  n/a       n/a        n/a     n/a          0           n/a        ``drc-3.rst``
+                              DRC script
+release-3     7d46230         sign-off        +9.5      0.0        +6.9    0            0           8,470.7    ``release-3.rst``
+release-3     7d46230         sign-off        +8.5      0.0        +5.2    0            0           8,549.3    ``release-3.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,
@@ -207,6 +211,15 @@ route-14 and route-15 are ``make views`` of both grades on the RTL of
 signoff-16 and signoff-17 are ``make signoff`` with ``--record`` on those
 layouts after ``make refresh-views``: SIGNOFF PASS for both, every own check
 passing.
+drc-3 is ``scripts/drc_seeds.sh`` (eleven further draws a grade) and
+``make drc-rest`` on route-14's and route-15's layouts: every draw passed,
+the draws judged 73.8% of each grade's windows, and the script judged the
+rest with no marker of a rule that sign-off judges, after two fixes to the
+script that its first runs called for.
+release-3 is ``make signoff`` with ``--release`` of both grades from clean
+clones of commit d3fa721 (tag ``v1.2``), side by side: its first row is
+``mpie-1062``, its second ``mpie-1125``. SIGNOFF PASS for both, every own
+check passing; the layouts equal route-14's and route-15's.
 signoff-14 and signoff-15 are ``make signoff`` with ``--release`` on
 route-12's and route-13's layouts after their checkouts moved to commit
 6fc7b34, which carries their views and figures: SIGNOFF PASS for both with

@@ -21,38 +21,47 @@ coloured by unit (blue the correlator, green capture, orange the
 accumulator and solver, purple registers and control), and the ten SRAMs
 fill the lower half.
 
-**The current layouts of both grades give SIGNOFF PASS.** Since release 1.1
-the RTL has two fixes: the reset masks reached the take terms of capture,
-the result FIFO and the AXI slave (design review row S1, failing check `make
-test-mask`, fix 907b632), and `STATUS` showed a bank that alignment had just
-read as full for one cycle (row W3, failing run `status_banks`, fix
-7d46230); run function-4 has both. `make views` of both grades from the RTL
-of 7d46230 and the flow of 1f88ac8, in fresh clones with empty build folders
-(runs route-14 and route-15), then `make refresh-views` (commit d00c6d7) and
-`make signoff SIGNOFF_ARGS=--record` on the same layouts gave **SIGNOFF PASS
-for `mpie-1062` and `mpie-1125`** (29 passed each; lock and rebuilt
-included) with every own check passing (runs signoff-16 and signoff-17,
-`runs/route-14.rst`). The timing models now have arcs on `clk` for the AXI
-ports, `axi_rst_n` and every scan port. The release of this RTL by `make
-signoff` with `--release` from clean checkouts has not been run yet.
+**Release 1.2 is commit d3fa721 (tag `v1.2`), and both grades are signed
+off.** `make signoff GRADE=1062` and `make signoff GRADE=1125`, each from a
+clean checkout of that commit with an empty build folder, give **SIGNOFF
+PASS on `mpie-1062` and on `mpie-1125`**, with `signoff run
+signoff/mpie.toml --release` inside each (30 passed, the lock, record and
+rebuilt groups included) and every project check passing, in run release-3
+(`runs/release-3.rst`), whose layouts equal route-14's and route-15's.
+
+Since release 1.1 the RTL has two fixes: the reset masks reached the take
+terms of capture, the result FIFO and the AXI slave (design review row S1,
+failing check `make test-mask`, fix 907b632), and `STATUS` showed a bank
+that alignment had just read as full for one cycle (row W3, failing run
+`status_banks`, fix 7d46230); run function-4 has both. `make views` of both
+grades from the RTL of 7d46230 and the flow of 1f88ac8, in fresh clones with
+empty build folders (runs route-14 and route-15), then `make refresh-views`
+(commit d00c6d7) and `make signoff SIGNOFF_ARGS=--record` on the same
+layouts gave SIGNOFF PASS for both grades with every own check passing
+(runs signoff-16 and signoff-17, `runs/route-14.rst`), and release-3 then
+rebuilt them from scratch with the same figures. The timing models have
+arcs on `clk` for the AXI ports, `axi_rst_n` and every scan port. Commits
+after d3fa721 change run records, documents and `scripts/drc_rest.py`
+(which no build step or sign-off uses), not the RTL, flow or views.
 
 | Target | Limit | `mpie-1062` | `mpie-1125` | Run |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | signoff-16, signoff-17 |
-| Clock | 941.2 / 888.9 ps at SS, 5% OCV, 30 ps setup uncertainty | +9.5 ps setup slack at SS | +8.5 ps | signoff-16, signoff-17 |
-| Hold at SS and FF | 8 ps uncertainty | +6.9 ps at FF | +5.2 ps at FF | signoff-16, signoff-17 |
-| Static drop, fed every 50 um on each M7 strap | at most 2.5% per rail | 1.87% (worst rail) | 1.72% (worst rail) | signoff-16, signoff-17 |
-| Power on the workload at TT | | 105.2 mW | 108.2 mW | signoff-16, signoff-17 |
-| Idle standard-cell power | at most 15% of full load | 12.5% | 12.4% | own check in signoff-16, signoff-17 |
-| SLVT share | at most 35% of instances | 1.8% (1,183 of 65,683) | 3.0% (1,989 of 66,458) | own check in signoff-16, signoff-17 |
-| Record time | at most 93,000 cycles | 90,271 | 90,271 | signoff-16, signoff-17 |
-| Function | 90% coverage, mutant bars | 12 of 12 runs, 99.76% lines, 98.74% branches, mutants 29 of 30 and 18 of 20 | the same | function-4, signoff-16, signoff-17 |
-| DRC | nothing judged | 0 on the deck's 76 of 378 windows | 0 on 76 of 378 | signoff-16, signoff-17 |
+| Verdict | SIGNOFF PASS with `--release` from a clean checkout | **SIGNOFF PASS** (30 passed; lock 3 of 3, record 16 of 16, rebuilt 5 of 5) | **SIGNOFF PASS** (the same) | release-3 |
+| Clock | 941.2 / 888.9 ps at SS, 5% OCV, 30 ps setup uncertainty | +9.5 ps setup slack at SS (`u_accum.r_q[2][1]` to `u_solver.u_divider.magnitude_q[30]`) | +8.5 ps (`u_solver.multiplier_b_q[3]` to `u_solver.u_mult_b.sum_q[15]`) | release-3 (signoff-16, signoff-17 the same) |
+| Hold at SS and FF | 8 ps uncertainty | +6.9 ps at FF | +5.2 ps at FF | release-3 |
+| Port registers | 5% of the period of the mean arrival (47.1 / 44.4 ps) | 39.3 ps at SS, none of 404 over | 35.3 ps, none over | release-3 |
+| Static drop, fed every 50 um on each M7 strap | at most 2.5% per rail | 1.87% VSS, 1.65% VDD | 1.72% VDD, 1.61% VSS | release-3 |
+| Power on the workload at TT | | 105.2 mW | 108.2 mW | release-3 |
+| Idle standard-cell power | at most 15% of full load | 12.5% | 12.4% | own check in release-3 |
+| SLVT share | at most 35% of instances | 1.8% (1,183 of 65,683) | 3.0% (1,989 of 66,458) | own check in release-3 |
+| Registers' mean clock arrival at ss | | 373.2 ps (340 to 412 ps) | 376.9 ps (310 to 413 ps) | route-14, route-15 (`scripts/clock_report.tcl`) |
+| Record time | at most 93,000 cycles | 90,271 | 90,271 | release-3 |
+| Function | 90% coverage, mutant bars | 12 of 12 runs, 99.76% lines, 98.74% branches, mutants 29 of 30 and 18 of 20 | the same | function-4, release-3 |
+| DRC | nothing judged | 0 on the deck's 76 of 378 windows; 0 on 279 (73.8%) over 12 draws; the other 99 by the own script: no marker of a rule that sign-off judges | the same (279, 73.8%; 99) | release-3; drc-3 for the draws and the script |
 | Timing models | one set per grade | `views/1062/`, arcs on every pin but 17 that reach no register or are constant | `views/1125/`, the same | route-14, route-15 |
 
 The two tables below are release 1.0's and release 1.1's layouts, which
-these replace. The DRC coverage beyond sign-off's own draw (runs drc-1 and
-drc-2) has not been repeated on the new layouts.
+these replace.
 
 **Release 1.1 is commit 6593a87 (tag `v1.1`), and both grades are signed
 off.** `make signoff GRADE=1062` and `make signoff GRADE=1125`, each from a
@@ -212,7 +221,27 @@ Done for release 1.1 (both grades, signed off):
   `mpie-1062` and `mpie-1125`, 30 passed each with the lock, record and
   rebuilt groups, every project check passing. Tag `v1.1` is on 6593a87.
 
-Done since release 1.1 (RTL of 7d46230, layouts route-14 and route-15):
+Done for release 1.2 (RTL of 7d46230, layouts route-14 and route-15):
+
+- The two RTL fixes with their failing checks (`make test-mask`,
+  `status_banks`), the bench's `reset_write` run, the timing models with
+  arcs on every AXI and scan port, and new layouts of both grades by `make`
+  (runs function-4, route-14, route-15, signoff-16, signoff-17).
+- Release 1.2 (run release-3): `make signoff` of both grades with
+  `--release` from clean clones of commit d3fa721 with empty build folders,
+  side by side, 3 h 46 min and 3 h 48 min: SIGNOFF PASS for `mpie-1062`
+  and `mpie-1125`, 30 passed each with the lock, record and rebuilt groups,
+  every project check passing, and layouts equal to route-14's and
+  route-15's. Tag `v1.2` is on d3fa721.
+- Eleven further DRC draws a grade and `make drc-rest` on the new layouts
+  (run drc-3): every draw passed, the twelve draws judged 73.8% of each
+  grade's windows, and the script judged the other 99 with no marker of a
+  rule that sign-off judges. Its first runs showed two faults in
+  `scripts/drc_rest.py`, both fixed after d3fa721: a relative `--out`, as
+  `make drc-rest` gives it, left every window without a report (all 99
+  failed), and the deck's joined name of its `LIG.LISD.S.7` output was read
+  as a rule that sign-off judges (one window failed).
+- Layout and congestion pictures of route-14 and route-15.
 
 - The integration notes' insertion delay (`scripts/clock_report.tcl` on the
   route-14 and route-15 databases at ss, tt and ff), power, idle ratio and
@@ -242,15 +271,16 @@ Open:
   flow's deck on each window that the draws left out and fails on a marker
   of any rule that those passing draws did not report. On route-12's and
   route-13's layouts, and again on release-2's (the same geometry), it
-  passed on the other 97 and 101 windows (run drc-2),
-  so every window of each grade has been judged once, 74.3% and 73.3% of
-  them by sign-off. The flow's deck on the whole die, tried as a probe, had
+  passed on the other 97 and 101 windows (run drc-2). On the current
+  layouts (route-14, route-15, release-3) the same twelve draws judged
+  73.8% of each grade's windows and the script passed on the other 99
+  (run drc-3), so every window of each grade has been judged once. The flow's deck on the whole die, tried as a probe, had
   run 28 of its 272 rule outputs when its 50-minute limit stopped it.
 - `flow/clock_skew.tcl` does not guard against a design without an aclk
   gate: such a design would stop the ECO stage with an error. This design
   has one, so the stage runs; the guard was left out to keep the flow of
   route-12 and route-13 unchanged for the release, and is still out at
-  `v1.1`.
+  `v1.2`, whose flow is route-14's and route-15's.
 - Three mutant survivors (run function-4). Mutant 108 loads the solver's
   rho quotients into `found_strength_q` as well, which shows only on
   `res_strength` while `res_valid` is low, where the interface
@@ -270,10 +300,6 @@ Open:
   (`runs/release-1.rst`, Not run). On the RTL of 7d46230 (signoff-16 and
   signoff-17) it proves 7,107 of 7,114, and the 7 left undecided are the
   same bits, again with no difference in 64 random runs of 20,000 cycles.
-- `make signoff` with `--release` of both grades from clean checkouts of
-  the RTL of 7d46230 (signoff-16 and signoff-17 passed on route-14's and
-  route-15's layouts without it), and the extra DRC draws and
-  `make drc-rest` on the new layouts.
 
 The design is flat, and its SDC sets no clock-path transition limit.
 
