@@ -1,5 +1,5 @@
 drc-3: further DRC draws and the windows left out, on route-14's and route-15's layouts
-======================================================================================
+=======================================================================================
 
 drc-3 repeats drc-1 and drc-2 on the layouts of the RTL of 7d46230:
 ``scripts/drc_seeds.sh GRADE P 101 102 ... 111`` and then ``make drc-rest
