@@ -1,5 +1,5 @@
 cts-4: repeaters on the SRAM clock trunks, tried at the tree stage
-=================================================================
+==================================================================
 
 route-8's global route showed that an SRAM's unbuffered clock trunk, from
 its tap buffer to its clock buffer, moved the SRAM's clock by 65 ps between

@@ -1,5 +1,5 @@
 eco-3: the ECO stage's new sessions tried on route-4
-===================================================
+====================================================
 
 Two new ECO sessions were tried on route-4's databases, in folders of their
 own (``build/eco_r4`` and ``build/cuts_test``), with the scripts of commits

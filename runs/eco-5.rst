@@ -1,5 +1,5 @@
 eco-5: the ECO hold session's routes, tried on route-6
-=====================================================
+======================================================
 
 eco-4 left the ECO hold session with a floor of 7 to 13 markers, and a retry
 that routed the whole set of nets again. These trials ran the hold session

@@ -1,5 +1,5 @@
 eco-8: the 1.125 GHz grade's ECO stage with the skew session that moves late gates
-=================================================================================
+==================================================================================
 
 eco-8 ran the ECO stage by hand on route-11's routed database (a copy of
 its build folder), with the ECO sessions of commit ecbeb4e in a scratch

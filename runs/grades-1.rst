@@ -1,5 +1,5 @@
 grades-1: sign-off of the 1.125 GHz grade given the 1.0625 GHz constraints
-=========================================================================
+==========================================================================
 
 ``signoff/mpie.toml`` takes ``-D grade=1125`` and then names the run
 ``mpie-1125`` and includes ``signoff/mpie_1125.toml`` (its clocks and port

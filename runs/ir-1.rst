@@ -1,5 +1,5 @@
 ir-1: static drop with the chip's landing on the M7 straps
-=========================================================
+==========================================================
 
 Sign-off fed every M7 strap along its whole length, which stands for a chip
 grid that lands on the straps everywhere. These runs gave sign-off feed

@@ -1,5 +1,5 @@
 route-6: one make signoff from an empty build folder, stopped in the ECO stage
-=============================================================================
+==============================================================================
 
 route-6 is ``make signoff SIGNOFF_CORES=14 SIGNOFF_ARGS=--record`` (after
 ``make synth``) on a new checkout of commit 585c0f3, with a build folder that

@@ -1,5 +1,5 @@
 speed-1: release 1.0's layout timed at 888.9 ps
-==============================================
+===============================================
 
 Before any change for the 1.125 GHz grade, we timed release-1's routed
 database (``6_final.odb`` and its SPEF, commit a559f2b) at ss with the
