@@ -11,19 +11,19 @@ placement estimate and the flow's M5 clock-wire setting at ss. The
 placement estimate reads about 44 ps later than the routed layout (release-1:
 481.6 ps at its tree stage, 437.7 ps after routing).
 
-=========  ====================================  ===========  =======  ========  ======  =====  ========  =======
-Trial      Change                                Before       Balance  clk regs  Port    Levels Delay     Balance
-                                                 balance (ps) target   mean (ps) skew           buffers   buffers
-=========  ====================================  ===========  =======  ========  ======  =====  ========  =======
-baseline   release 1.0's tree                    415.6-591.5  531.3    494.8     33.2    13.98  4.72      101
-A          balance to the registers' mean,       415.6-591.5  513.8    485.5     26.4    13.50  4.24      22
+=========  ====================================  ============  =======  =========  ======  ======  ========  =======
+Trial      Change                                Before        Balance  clk regs   Port    Levels  Delay     Balance
+                                                 balance (ps)  target   mean (ps)  skew            buffers   buffers
+=========  ====================================  ============  =======  =========  ======  ======  ========  =======
+baseline   release 1.0's tree                    415.6-591.5   531.3    494.8      33.2    13.98   4.72      101
+A          balance to the registers' mean,       415.6-591.5   513.8    485.5      26.4    13.50   4.24      22
            rounded down
-B          ``-delay_buffer_derate 0``, balance   415.6-591.5  531.3    497.9     17.7    14.14  4.88      102
+B          ``-delay_buffer_derate 0``, balance   415.6-591.5   531.3    497.9      17.7    14.14   4.88      102
            also at the builder's register heads
-C          B and ``-no_insertion_delay``         177.3-532.0  479.8    412.9     243.7   10.26  0.92      148
-D          SLVT tree buffers and clock gates     358.4-496.2  441.3    411.0     18.6    13.14  3.88      51
-E          D and A                               358.4-496.2  431.5    405.5     22.5    12.89  3.62      10
-=========  ====================================  ===========  =======  ========  ======  =====  ========  =======
+C          B and ``-no_insertion_delay``         177.3-532.0   479.8    412.9      243.7   10.26   0.92      148
+D          SLVT tree buffers and clock gates     358.4-496.2   441.3    411.0      18.6    13.14   3.88      51
+E          D and A                               358.4-496.2   431.5    405.5      22.5    12.89   3.62      10
+=========  ====================================  ============  =======  =========  ======  ======  ========  =======
 
 "Before balance" is the span of all 6,893 registers' arrivals after the
 builder and the leaf-net mend, as the balance step logs it; "clk regs mean"

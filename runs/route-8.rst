@@ -49,14 +49,14 @@ and 138 endpoints, nearly all inputs of ``u_lag_0``, and took ten minutes
 for each ten buffers. A scratch probe with one fresh global route each, at
 ff, read the same path before and after the ff hold session:
 
-=============================================  ===========  ===========
+==============================================  ===========  ===========
 ``u_lag_0`` clock trunk (tap at (79.8, 160.9),  before       after
 SRAM buffer at (170.8, 43.7), 208 um apart)
-=============================================  ===========  ===========
-trunk load on the tap buffer                   37.6 fF      52.5 fF
-trunk wire and SRAM buffer delay               91.9 ps      156.5 ps
-hold slack at ``wd_in[7]`` (func mode)         +15.3 ps     -49.5 ps
-=============================================  ===========  ===========
+==============================================  ===========  ===========
+trunk load on the tap buffer                    37.6 fF      52.5 fF
+trunk wire and SRAM buffer delay                91.9 ps      156.5 ps
+hold slack at ``wd_in[7]`` (func mode)          +15.3 ps     -49.5 ps
+==============================================  ===========  ===========
 
 The data path did not change (361.8 and 361.9 ps). The unbuffered trunk
 from the tap to the SRAM's buffer is long (50 to 230 um in route-7 and
