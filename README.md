@@ -242,7 +242,6 @@ Done for release 1.2 (RTL of 7d46230, layouts route-14 and route-15):
   failed), and the deck's joined name of its `LIG.LISD.S.7` output was read
   as a rule that sign-off judges (one window failed).
 - Layout and congestion pictures of route-14 and route-15.
-
 - The integration notes' insertion delay (`scripts/clock_report.tcl` on the
   route-14 and route-15 databases at ss, tt and ff), power, idle ratio and
   SLVT share, and what is left of the 2.5% drop for the chip grid, come
@@ -274,8 +273,9 @@ Open:
   passed on the other 97 and 101 windows (run drc-2). On the current
   layouts (route-14, route-15, release-3) the same twelve draws judged
   73.8% of each grade's windows and the script passed on the other 99
-  (run drc-3), so every window of each grade has been judged once. The flow's deck on the whole die, tried as a probe, had
-  run 28 of its 272 rule outputs when its 50-minute limit stopped it.
+  (run drc-3), so every window of each grade has been judged once. The
+  flow's deck on the whole die, tried as a probe, had run 28 of its 272
+  rule outputs when its 50-minute limit stopped it.
 - `flow/clock_skew.tcl` does not guard against a design without an aclk
   gate: such a design would stop the ECO stage with an error. This design
   has one, so the stage runs; the guard was left out to keep the flow of
