@@ -867,9 +867,9 @@ drops 0.75 mV. A 256x64 draws 10 mA through 220 stacks, 1.04 mV each.
 
 The chip grid lands on every M7 strap at least every 50 um, and sign-off
 feeds the straps at those points, so the block's figure includes the drop
-along M7. The block takes 2.06% of the 2.5% on VSS at 1.0625 GHz and 1.70% at
-1.125 GHz, and leaves the rest to the chip grid up to its landing points (see
-the integration notes, Supply landing). The M6 ties join the M7 straps of a
+along M7. What the block takes of the 2.5% on each rail, and what it leaves
+to the chip grid up to its landing points, is given in the integration
+notes, Supply landing. The M6 ties join the M7 straps of a
 net for a chip grid that lands on fewer of them, one VDD and one VSS tie
 every 10.8 um. With every strap fed along its whole length they carried at
 most 3 uA on route-3's workload.
