@@ -199,7 +199,9 @@ by one.
 - Every answer that rises at R or later, while the slave sees the reset, is
   SLVERR, and a read answered so returns zero data. This covers every
   transfer of which the read address, or the later half of a write, is taken
-  at an edge from edge 1 to R. Such a transfer has no effect.
+  at an edge from edge 1 to R. Such a transfer has no effect. Those taken
+  before R are answered at R, as is a lag window read taken before edge 1
+  whose word has not returned by edge 2.
 - A write of which only the address or only the data has been taken by R
   keeps that half. It takes the other half after the reset ends and is then
   answered with SLVERR without writing.
