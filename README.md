@@ -29,20 +29,14 @@ signoff/mpie.toml --release` inside each (30 passed, the lock, record and
 rebuilt groups included) and every project check passing, in run release-3
 (`runs/release-3.rst`), whose layouts equal route-14's and route-15's.
 
-Since release 1.1 the RTL has two fixes: the reset masks reached the take
-terms of capture, the result FIFO and the AXI slave (design review row S1,
-failing check `make test-mask`, fix 907b632), and `STATUS` showed a bank
-that alignment had just read as full for one cycle (row W3, failing run
-`status_banks`, fix 7d46230); run function-4 has both. `make views` of both
-grades from the RTL of 7d46230 and the flow of 1f88ac8, in fresh clones with
-empty build folders (runs route-14 and route-15), then `make refresh-views`
-(commit d00c6d7) and `make signoff SIGNOFF_ARGS=--record` on the same
-layouts gave SIGNOFF PASS for both grades with every own check passing
-(runs signoff-16 and signoff-17, `runs/route-14.rst`), and release-3 then
-rebuilt them from scratch with the same figures. The timing models have
-arcs on `clk` for the AXI ports, `axi_rst_n` and every scan port. Commits
-after d3fa721 change run records, documents and `scripts/drc_rest.py`
-(which no build step or sign-off uses), not the RTL, flow or views.
+Release 1.2 carries two RTL fixes over release 1.1, to the reset masks of
+capture, the result FIFO and the AXI slave, and to `STATUS`'s bank bits
+(design review rows S1 and W3; run function-4). Its layouts are route-14's
+and route-15's (RTL of 7d46230, flow of 1f88ac8, views of d00c6d7); the
+figures below are release-3's, equal to signoff-16's and signoff-17's.
+Commits after d3fa721 change run records, documents and
+`scripts/drc_rest.py` (which no build step or sign-off uses), not the RTL,
+flow or views.
 
 | Target | Limit | `mpie-1062` | `mpie-1125` | Run |
 |---|---|---|---|---|
@@ -236,11 +230,8 @@ Done for release 1.2 (RTL of 7d46230, layouts route-14 and route-15):
 - Eleven further DRC draws a grade and `make drc-rest` on the new layouts
   (run drc-3): every draw passed, the twelve draws judged 73.8% of each
   grade's windows, and the script judged the other 99 with no marker of a
-  rule that sign-off judges. Its first runs showed two faults in
-  `scripts/drc_rest.py`, both fixed after d3fa721: a relative `--out`, as
-  `make drc-rest` gives it, left every window without a report (all 99
-  failed), and the deck's joined name of its `LIG.LISD.S.7` output was read
-  as a rule that sign-off judges (one window failed).
+  rule that sign-off judges. `scripts/drc_rest.py` as of commit 8674055
+  made that run; drc-3 records its two fixes since d3fa721.
 - Layout and congestion pictures of route-14 and route-15.
 - The integration notes' insertion delay (`scripts/clock_report.tcl` on the
   route-14 and route-15 databases at ss, tt and ff), power, idle ratio and
@@ -362,21 +353,9 @@ reset simulation, the reset masks' reach, `signoff run signoff/mpie.toml --only
 lock,design,bench,coverage,mutants`, and side by side with those the flow
 through placement of both grades, the floorplan check, `signoff run
 --early` on each grade's placed database and the `placement`, `macros` and
-`grid` checks on the 1.0625 GHz one. Runs of `.ci/run` from a clean clone
-with an empty HOME passed in 17.6 to 22.0 minutes at earlier commits on the
-previous machine, and on the current machine in 568 s at commit a559f2b
-(niced, beside release-1's flow) and in 1,065 s at commit 60ba43f on an
-otherwise idle machine, each with `SIGNOFF_CORES=8`. With both grades, the
-run at commit 66fffe5 failed: the two grades' early checks derived the
-shared stack at once and collided in `scripts/derive_stack.tcl`. Commit
-94f36e0 has the 1.125 GHz early check wait for the stack, and its run
-passed in 3,511 s, niced, on a machine that was running both grades' ECO
-stages and sign-off at the same time (load about 18 on 15 cores). At
-commit c482e1d it passed in 614 s on an otherwise idle machine, and at
-commit 924b0ac in 582 s beside one single-threaded KLayout session, and
-at commit af6dfd0 in 636 s on an otherwise idle machine, and at commit
-aaf424b in 840 s beside drc-2's script on six cores, and at commit
-811541e, with the reset masks' check, in 932 s on an otherwise idle machine.
+`grid` checks on the 1.0625 GHz one. `.ci/run` from a clean clone of
+commit 99ce71a with an empty HOME passed in 559 s on an otherwise idle
+machine, with `SIGNOFF_CORES=8` (the Makefile's default).
 
 ## Layout of the repository
 
