@@ -353,9 +353,9 @@ reset simulation, the reset masks' reach, `signoff run signoff/mpie.toml --only
 lock,design,bench,coverage,mutants`, and side by side with those the flow
 through placement of both grades, the floorplan check, `signoff run
 --early` on each grade's placed database and the `placement`, `macros` and
-`grid` checks on the 1.0625 GHz one. `.ci/run` from a clean clone of
-commit 99ce71a with an empty HOME passed in 559 s on an otherwise idle
-machine, with `SIGNOFF_CORES=8` (the Makefile's default).
+`grid` checks on the 1.0625 GHz one. `.ci/run` from a clean clone with an
+empty HOME, on an otherwise idle machine with `SIGNOFF_CORES=8` (the
+Makefile's default), last passed at commit 053a140 in 648 s.
 
 ## Layout of the repository
 
