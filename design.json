@@ -60,7 +60,7 @@
       "+test=threshold",
       "+test=repeat_extremes +seed=3",
       "+test=framing +seed=4",
-      "+test=registers,reset_write",
+      "+test=registers,reset_write,ties",
       "+test=reset_sweep,status_banks +seed=5",
       "+test=reset_traffic +seed=6",
       "+test=reset_solve +seed=7",

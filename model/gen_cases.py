@@ -24,6 +24,7 @@ SEEDS = {
     "repeat": 1105,
     "extremes": 1106,
     "framing": 1107,
+    "ties": 1108,
 }
 
 
@@ -162,6 +163,68 @@ def case_framing(rng):
     return [(model.BlockConfig(0, 8, 0), records, reflections)]
 
 
+# Lag pairs of equal |C| for the ties case, one pair a lag word. The lag word
+# at address a holds lags 8a to 8a+7 in lanes 0 to 7, and the solver's search
+# tree meets lanes 2n and 2n+1 at its first level, pairs of those at its second
+# and the two halves of the word at its third. Each pair below meets at the
+# level named, with its signs.
+TIE_PAIRS = (
+    (83, 84, 3, +1, -1),      # lanes 3 and 4: the halves of the word
+    (321, 322, 2, -1, +1),    # lanes 1 and 2: second level, lower half
+    (805, 806, 2, +1, -1),    # lanes 5 and 6: second level, upper half
+    (1600, 1601, 1, -1, +1),  # lanes 0 and 1: first level
+)
+TIE_ERROR = 127
+
+
+def tie_level(low, high):
+    """Tree level (1 to 3) at which two lags of one lag word meet."""
+    assert low // 8 == high // 8
+    return ((low ^ high) & 7).bit_length()
+
+
+def sweep_peaks(lags, auto, config):
+    """Every lag at the peak magnitude, sweep by sweep, and the lag taken."""
+    residual = [model.wrap32(v) for v in lags]
+    rho = model.rho_q15(auto)
+    sweeps = []
+    for _ in range(config.iterations):
+        lag, magnitude = model.find_peak(residual)
+        sweeps.append((lag, [i for i, v in enumerate(residual) if abs(v) == magnitude]))
+        model.cancel(residual, lag, rho)
+    return sweeps
+
+
+def case_ties(rng):
+    # Symbols at +1 and -1, errors zero but for the last, so C[L] is TIE_ERROR
+    # times the symbol L before the last. The symbols of each pair's lags are
+    # +3 or -3, and each pair's |C| is the peak when its turn comes: ties at
+    # every level of the tree, each of them won by the lower lag.
+    codes = rng.randint(1, 3, size=model.RECORD_LENGTH)
+    last = model.RECORD_LENGTH - 1
+    for low, high, _, low_sign, high_sign in TIE_PAIRS:
+        codes[last - low] = 3 if low_sign > 0 else 0
+        codes[last - high] = 3 if high_sign > 0 else 0
+    errors = np.zeros(model.RECORD_LENGTH, dtype=np.int64)
+    errors[last] = TIE_ERROR
+    records = [(codes, errors)]
+    config = model.BlockConfig(0, 8, 0)
+
+    lags, auto = model.block_sums(records)
+    sweeps = sweep_peaks(lags, auto, config)
+    for index, (low, high, level, low_sign, high_sign) in enumerate(TIE_PAIRS):
+        assert tie_level(low, high) == level
+        assert lags[low] == 3 * TIE_ERROR * low_sign and lags[high] == 3 * TIE_ERROR * high_sign
+        # the pair ties at the peak with the lower lag taken, and no other lag
+        # of its word is at the peak; the higher lag is taken next
+        taken, peaks = sweeps[2 * index]
+        assert taken == low and high in peaks, sweeps[2 * index]
+        assert [lag for lag in peaks if lag // 8 == low // 8] == [low, high], peaks
+        assert sweeps[2 * index + 1][0] == high, sweeps[2 * index + 1]
+    assert {pair[2] for pair in TIE_PAIRS} == {1, 2, 3}
+    return [(config, records, [])]
+
+
 CASES = {
     "workload": case_workload,
     "reflections": case_reflections,
@@ -170,6 +233,7 @@ CASES = {
     "repeat": case_repeat,
     "extremes": case_extremes,
     "framing": case_framing,
+    "ties": case_ties,
 }
 
 
@@ -268,6 +332,16 @@ PURPOSE = {
                 "lag range. Threshold 0.",
     "framing": "One ordinary block of four random reflections, threshold 0. The testbench "
                "sends this record with its own framing faults added.",
+    "ties": "One block of random symbols at +1 and -1 and errors that are zero but for the "
+            "last, 127, so C[L] is 127 times the symbol L before the last one: 127 in "
+            "magnitude at every lag but eight, whose symbols are +3 or -3 (381). These come "
+            "in pairs of one lag word that meet in the solver's search tree: 83 and 84 "
+            "(lanes 3 and 4) at its third level, where the halves of the word meet, 321 "
+            "and 322 (lanes 1 and 2) and 805 and 806 (lanes 5 and 6) at its second, and "
+            "1600 and 1601 (lanes 0 and 1) at its first. The eight lags that are not yet "
+            "found share the peak of every sweep, so the sweeps must take them in lag order: "
+            "each pair ties inside its lag word when its turn comes, and with the lag words "
+            "of the later pairs. Threshold 0.",
 }
 
 
@@ -347,9 +421,9 @@ def readme(built):
         for index, block in enumerate(blocks):
             config = block["config"]
             sent = ", ".join(f"{s:g} at {lag}" for lag, s in block["reflections"])
+            sent = f"reflections {sent}" if sent else "no reflections"
             lines += [
-                f"Block {index}: k = {config.k}, threshold {config.threshold}, "
-                f"reflections {sent}.",
+                f"Block {index}: k = {config.k}, threshold {config.threshold}, {sent}.",
                 "",
             ]
             lines += results_table(block) + [""]

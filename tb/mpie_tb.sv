@@ -1594,6 +1594,36 @@ module mpie_tb;
     for (int b = 0; b < case_blocks; b++) held_block(b);
   endtask
 
+  // ties: the lowest lag wins a tie at every level of the search. The case's
+  // peak must tie across the halves of one lag word, where the search's last
+  // compare decides, and the first result must be the lower of the two lags.
+  task automatic test_ties();
+    logic [31:0] peak;
+    logic [31:0] size;
+    int          low;
+    bit          across;
+    load_case("ties");
+    peak = 0;
+    low = -1;
+    for (int lag = 0; lag < 2048; lag++) begin
+      size = case_c[lag][31] ? -case_c[lag] : case_c[lag];
+      if (size > peak) begin
+        peak = size;
+        low = lag;
+      end
+    end
+    across = 0;
+    for (int lag = low + 1; lag < (low / 8 + 1) * 8; lag++) begin
+      size = case_c[lag][31] ? -case_c[lag] : case_c[lag];
+      if (size == peak && low % 8 < 4 && lag % 8 >= 4) across = 1;
+    end
+    require(across, "ties case has no tie across the halves of a lag word at its peak");
+    require(case_res[0][27:16] == low, "ties case does not report the lowest lag at its peak first");
+    ready_mode = READY_HIGH;
+    feed_gap_percent = 0;
+    for (int b = 0; b < case_blocks; b++) held_block(b);
+  endtask
+
   // framing faults, FRAMING count, saturation and clear
   task automatic test_framing();
     logic [31:0] value;
@@ -3111,6 +3141,7 @@ module mpie_tb;
       "reset_window":    return 3 * BLOCK_CYCLES;
       "status_banks":    return 14 * BLOCK_CYCLES;
       "reset_write":     return 20000;
+      "ties":            return 2 * BLOCK_CYCLES;
       default:           return 0;
     endcase
   endfunction
@@ -3335,6 +3366,17 @@ module mpie_tb;
     if (place >= 0) begin
       wait (turn == place);
       test_status_banks();
+      turn_over = 1;
+    end
+  end
+
+  initial begin : run_ties
+    int place;
+    wait (tests_ready);
+    place = test_place("ties");
+    if (place >= 0) begin
+      wait (turn == place);
+      test_ties();
       turn_over = 1;
     end
   end
