@@ -77,6 +77,7 @@ drc-3         7d46230         drc draws, own  n/a       n/a        n/a     n/a  
                               DRC script
 release-3     7d46230         sign-off        +9.5      0.0        +6.9    0            0           8,470.7    ``release-3.rst``
 release-3     7d46230         sign-off        +8.5      0.0        +5.2    0            0           8,549.3    ``release-3.rst``
+function-5    5ecd494         RTL checks      n/a       n/a        n/a     n/a          n/a         n/a        ``function-5.rst``
 ============  ==============  ==============  ========  =========  ======  ===========  ==========  =========  ======================
 
 synth-2's slack is from OpenSTA on the netlist with ideal clocks and no wires,

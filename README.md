@@ -34,9 +34,12 @@ capture, the result FIFO and the AXI slave, and to `STATUS`'s bank bits
 (design review rows S1 and W3; run function-4). Its layouts are route-14's
 and route-15's (RTL of 7d46230, flow of 1f88ac8, views of d00c6d7); the
 figures below are release-3's, equal to signoff-16's and signoff-17's.
-Commits after d3fa721 change run records, documents and
-`scripts/drc_rest.py` (which no build step or sign-off uses), not the RTL,
-flow or views.
+Commits after d3fa721 change run records, documents,
+`scripts/drc_rest.py` (which no build step or sign-off uses) and, from
+5ecd494, the bench: the case `ties` and its run, which the bench list runs
+as `+test=registers,reset_write,ties` (run function-5). They change not the
+RTL, flow or views. Release-3's sign-off ran the bench list before `ties`
+was in it; sign-off's function checks pass with it at 5ecd494 (function-5).
 
 | Target | Limit | `mpie-1062` | `mpie-1125` | Run |
 |---|---|---|---|---|
@@ -50,7 +53,7 @@ flow or views.
 | SLVT share | at most 35% of instances | 1.8% (1,183 of 65,683) | 3.0% (1,989 of 66,458) | own check in release-3 |
 | Registers' mean clock arrival at ss | | 373.2 ps (340 to 412 ps) | 376.9 ps (310 to 413 ps) | route-14, route-15 (`scripts/clock_report.tcl`) |
 | Record time | at most 93,000 cycles | 90,271 | 90,271 | release-3 |
-| Function | 90% coverage, mutant bars | 12 of 12 runs, 99.76% lines, 98.74% branches, mutants 29 of 30 and 18 of 20 | the same | function-4, release-3 |
+| Function | 90% coverage, mutant bars | 12 of 12 runs (`ties` among them), 99.76% lines, 98.74% branches, mutants 29 of 30 and 18 of 20 | the same | function-5 at 5ecd494 (release-3 the same, before `ties`) |
 | DRC | nothing judged | 0 on the deck's 76 of 378 windows; 0 on 279 (73.8%) over 12 draws; the other 99 by the own script: no marker of a rule that sign-off judges | the same (279, 73.8%; 99) | release-3; drc-3 for the draws and the script |
 | Timing models | one set per grade | `views/1062/`, arcs on every pin but 17 that reach no register or are constant | `views/1125/`, the same | route-14, route-15 |
 
@@ -150,7 +153,9 @@ its commit message: the window index faults W1 and W2 (`window_race`,
 `reset_window`, fix 74cd5b0, release 1.1's RTL), the reset masks' reach S1
 (`make test-mask`, fix 907b632) and the `STATUS` bank bits W3
 (`status_banks`, fix 7d46230). The bench gained `status_banks` and
-`reset_write` (run function-4); every earlier run and case is as it was.
+`reset_write` (run function-4), then the case and run `ties`, where the
+lowest lag must win a tie at each level of the solver's search (run
+function-5); every earlier run and case is as it was.
 
 Closed in release 1.0 (1.0625 GHz): specification, interface
 specification, review table and integration notes; the reference model and
@@ -272,7 +277,7 @@ Open:
   has one, so the stage runs; the guard was left out to keep the flow of
   route-12 and route-13 unchanged for the release, and is still out at
   `v1.2`, whose flow is route-14's and route-15's.
-- Three mutant survivors (run function-4). Mutant 108 loads the solver's
+- Three mutant survivors (runs function-4 and function-5). Mutant 108 loads the solver's
   rho quotients into `found_strength_q` as well, which shows only on
   `res_strength` while `res_valid` is low, where the interface
   specification gives the result lines no value. Mutant 103 ends alignment's
