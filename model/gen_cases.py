@@ -166,13 +166,13 @@ def case_framing(rng):
 # Lag pairs of equal |C| for the ties case, one pair a lag word. The lag word
 # at address a holds lags 8a to 8a+7 in lanes 0 to 7, and the solver's search
 # tree meets lanes 2n and 2n+1 at its first level, pairs of those at its second
-# and the two halves of the word at its third. Each pair below meets at the
-# level named, with its signs.
+# and the two halves of the word at its third. Each pair is given with its
+# signs, and together they meet at every level.
 TIE_PAIRS = (
-    (83, 84, 3, +1, -1),      # lanes 3 and 4: the halves of the word
-    (321, 322, 2, -1, +1),    # lanes 1 and 2: second level, lower half
-    (805, 806, 2, +1, -1),    # lanes 5 and 6: second level, upper half
-    (1600, 1601, 1, -1, +1),  # lanes 0 and 1: first level
+    (83, 84, +1, -1),      # lanes 3 and 4: the halves of the word
+    (321, 322, -1, +1),    # lanes 1 and 2: second level, lower half
+    (805, 806, +1, -1),    # lanes 5 and 6: second level, upper half
+    (1600, 1601, -1, +1),  # lanes 0 and 1: first level
 )
 TIE_ERROR = 127
 
@@ -202,7 +202,7 @@ def case_ties(rng):
     # every level of the tree, each of them won by the lower lag.
     codes = rng.randint(1, 3, size=model.RECORD_LENGTH)
     last = model.RECORD_LENGTH - 1
-    for low, high, _, low_sign, high_sign in TIE_PAIRS:
+    for low, high, low_sign, high_sign in TIE_PAIRS:
         codes[last - low] = 3 if low_sign > 0 else 0
         codes[last - high] = 3 if high_sign > 0 else 0
     errors = np.zeros(model.RECORD_LENGTH, dtype=np.int64)
@@ -212,8 +212,7 @@ def case_ties(rng):
 
     lags, auto = model.block_sums(records)
     sweeps = sweep_peaks(lags, auto, config)
-    for index, (low, high, level, low_sign, high_sign) in enumerate(TIE_PAIRS):
-        assert tie_level(low, high) == level
+    for index, (low, high, low_sign, high_sign) in enumerate(TIE_PAIRS):
         assert lags[low] == 3 * TIE_ERROR * low_sign and lags[high] == 3 * TIE_ERROR * high_sign
         # the pair ties at the peak with the lower lag taken, and no other lag
         # of its word is at the peak; the higher lag is taken next
@@ -221,7 +220,7 @@ def case_ties(rng):
         assert taken == low and high in peaks, sweeps[2 * index]
         assert [lag for lag in peaks if lag // 8 == low // 8] == [low, high], peaks
         assert sweeps[2 * index + 1][0] == high, sweeps[2 * index + 1]
-    assert {pair[2] for pair in TIE_PAIRS} == {1, 2, 3}
+    assert {tie_level(low, high) for low, high, _, _ in TIE_PAIRS} == {1, 2, 3}
     return [(config, records, [])]
 
 

@@ -8,8 +8,9 @@ last compare of the solver's search tree::
     new: upper_4 = mag_3_q[1] >= mag_3_q[0];
 
 gives a tie between the halves of a lag word to the upper half, against the
-plan's rule (Greedy solver: the lowest lag wins a tie). It passed every
-test of commit 995ab95. No case had two lags of equal magnitude at the peak
+plan's rule (Greedy solver: the lowest lag wins a tie). It passed all
+twelve runs of the bench list at commit 995ab95 (the probe below; the
+other CI checks were not run on it). No case had two lags of equal magnitude at the peak
 of a sweep, so no compare of the search ever saw a tie that decided a
 result.
 
@@ -69,7 +70,8 @@ Compare made >=     First mismatch in ``+test=registers,reset_write,ties``
 ``upper_3``         result 2: delay 322, expected 321 (results 2 to 5 swapped
                     in pairs)
 ``upper_2``         result 6: delay 1601, expected 1600 (results 6 and 7)
-``candidate_wins``  result 0: delay 1600, expected 83 (8 mismatches)
+``candidate_wins``  result 0: delay 1600, expected 83 (all 8 results out of
+                    order)
 ==================  ===========================================================
 
 No RTL changed.

@@ -277,9 +277,9 @@ Open:
   has one, so the stage runs; the guard was left out to keep the flow of
   route-12 and route-13 unchanged for the release, and is still out at
   `v1.2`, whose flow is route-14's and route-15's.
-- Three mutant survivors (runs function-4 and function-5). Mutant 108 loads the solver's
-  rho quotients into `found_strength_q` as well, which shows only on
-  `res_strength` while `res_valid` is low, where the interface
+- Three mutant survivors (runs function-4 and function-5). Mutant 108
+  loads the solver's rho quotients into `found_strength_q` as well, which
+  shows only on `res_strength` while `res_valid` is low, where the interface
   specification gives the result lines no value. Mutant 103 ends alignment's
   `busy` after the first pass and changes no gate enable, because the
   sequencer's `in_flight` covers `busy`. Mutant 13 inverts the reset term of
