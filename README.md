@@ -360,7 +360,7 @@ through placement of both grades, the floorplan check, `signoff run
 --early` on each grade's placed database and the `placement`, `macros` and
 `grid` checks on the 1.0625 GHz one. `.ci/run` from a clean clone with an
 empty HOME, on an otherwise idle machine with `SIGNOFF_CORES=8` (the
-Makefile's default), last passed at commit c7755b3 in 896 s.
+Makefile's default), last passed at commit e3df389 in 761 s.
 
 ## Layout of the repository
 
